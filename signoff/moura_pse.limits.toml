@@ -1,7 +1,7 @@
 # Moura-PSE sign-off limits, from the specification.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                      # twice the planned 31,000 cells
+cells = 41000                      # sign-off allows 1.5 times this: about twice the estimated 31,000
 
 [limits]
 ir_drop_pct = 3                    # static drop on each rail
@@ -92,3 +92,9 @@ min = 1.0
 [[goal]]
 figure = "bench_workload_excess_stalls"
 max = 0
+
+# Outline fixed at RTL freeze: 3,292.80 x 733.32 um core (4.49:1) from 52%
+# starting utilization, with 10.08 um and 11.34 um die margins
+[[goal]]
+figure = "die_area_um2"
+max = 2505000
