@@ -156,7 +156,7 @@ place: $(BUILD)/5_place.odb
 # Clock tree and post-tree repair
 # ----------------------------------------------------------------------------
 CTS_SETTINGS  = CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
-                CTS_MIN_LAYER CTS_SRAM_BUF MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
+                CTS_MIN_LAYER CTS_SRAM_BUF CTS_DELAY_DERATE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 
 # Clock latency, skew and slew are read with one corner in each session.
 clock_report  = for corner in slow typ fast; do \

@@ -70,7 +70,7 @@ clock_tree_synthesis \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -balance_levels \
+  -delay_buffer_derate $::env(CTS_DELAY_DERATE) \
   -apply_ndr none
 
 # ----------------------------------------------------------------------------
