@@ -156,7 +156,7 @@ place: $(BUILD)/5_place.odb
 # Clock tree and post-tree repair
 # ----------------------------------------------------------------------------
 CTS_SETTINGS  = CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
-                CTS_MIN_LAYER CTS_SRAM_BUF CTS_DELAY_DERATE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
+                CTS_MIN_LAYER CTS_SRAM_BUF CTS_BALANCE_GATED MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 
 # Clock latency, skew and slew are read with one corner in each session.
 clock_report  = for corner in slow typ fast; do \
@@ -323,6 +323,8 @@ signoff-checks:
 	tail -n 1 $(SIGNOFF_LOG)/x_check.log; \
 	$(call flow_check,$(BUILD)/final.odb) > $(SIGNOFF_LOG)/flow_check.log 2>&1 || failed="$$failed flow_check"; \
 	tail -n 1 $(SIGNOFF_LOG)/flow_check.log; \
+	bash scripts/report_window_loop.sh $(BUILD)/final.odb > $(SIGNOFF_LOG)/window_loop.log 2>&1 || failed="$$failed window_loop"; \
+	tail -n 1 $(SIGNOFF_LOG)/window_loop.log; \
 	for mode in $(SDC_FLOW) $(SDC_SHIFT); do \
 	  for corner in slow typ fast; do \
 	    tag=$$(basename $$mode .sdc | sed 's/.*\.//')_$$corner; \

@@ -116,7 +116,7 @@ export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE     = 100
 export CTS_MIN_LAYER        = Metal3
 export CTS_SRAM_BUF         = sg13g2_buf_8
-export CTS_DELAY_DERATE    ?= 1.0
+export CTS_BALANCE_GATED   ?= 1
 # The flow's wire estimate is nominal at both corners, and sign-off's fast
 # corner has minimum RC, so hold is repaired with some margin.
 export CTS_HOLD_MARGIN      = 0.05

@@ -63,6 +63,10 @@ estimate_parasitics -placement
 # Liberty limits every pin to a fanout of 8, clock nets included, so leaf
 # clusters hold at most 8 sinks and long trunks are buffered at a fixed
 # distance.
+set balance {}
+if {!$::env(CTS_BALANCE_GATED)} {
+  set balance -no_insertion_delay
+}
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUF_LIST) \
   -root_buf $::env(CTS_ROOT_BUF) \
@@ -70,7 +74,7 @@ clock_tree_synthesis \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -delay_buffer_derate $::env(CTS_DELAY_DERATE) \
+  {*}$balance \
   -apply_ndr none
 
 # ----------------------------------------------------------------------------

@@ -46,12 +46,21 @@ foreach net [$block getNets] {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$routed} {
-  # The kit's rules are nominal. The slow view scales them by 12%, the
-  # spread of the kit's other rule sets, and so does this report.
+# The timer reads extracted parasitics only from SPEF, so the routed case
+# takes the final stage's slow-corner file beside the database, or extracts
+# and reads back its own. The kit's rules are nominal, and the slow corner
+# scales them by 12%, the spread of the kit's other rule sets.
+set spef [file join [file dirname $::env(LOOP_INPUT)] final_slow.spef]
+if {$routed && [file exists $spef]} {
+  read_spef $spef
+  set rc "read from $spef"
+} elseif {$routed} {
+  set spef [file rootname $::env(LOOP_INPUT)]_loop_slow.spef
   define_process_corner -ext_model_index 0 $::env(RCX_RULES)
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $spef
+  read_spef $spef
   set rc "extracted from the routing, nominal rules scaled by 1.12"
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
