@@ -295,6 +295,26 @@ $(VIEWS)/$(notdir $(SDC_SHIFT)): $(STAMPS)/10_views $(BUILD)/final.odb
 views: $(VIEWS)/$(notdir $(SDC_SHIFT))
 
 # ----------------------------------------------------------------------------
+# Reports on the final database
+# ----------------------------------------------------------------------------
+# They only read the build folder and rebuild nothing, so they also serve a
+# build made elsewhere (BUILD=<folder> AREA_REPORT=<file>).
+AREA_REPORT ?= $(REPORT_DIR)/area_growth.txt
+PIN_REPORT  ?= $(REPORT_DIR)/pins.txt
+
+.PHONY: area-report pin-report
+area-report:
+	@test -f $(BUILD)/final.odb -a -f $(BUILD)/1_synth.v \
+	  || { echo "[ERROR FLOW] area-report reads $(BUILD)/final.odb and $(BUILD)/1_synth.v"; exit 1; }
+	@mkdir -p $(dir $(AREA_REPORT))
+	$(OPENROAD_PY) flow/report_area.py $(BUILD)/final.odb $(BUILD)/1_synth.v $(AREA_REPORT)
+
+pin-report:
+	@test -f $(BUILD)/final.odb || { echo "[ERROR FLOW] pin-report reads $(BUILD)/final.odb"; exit 1; }
+	@mkdir -p $(dir $(PIN_REPORT))
+	$(OPENROAD_PY) flow/report_pins.py $(BUILD)/final.odb $(PIN_REPORT)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Sign-off reads the default build folder, so the whole flow is rebuilt there
