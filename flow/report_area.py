@@ -252,6 +252,34 @@ for inst in members["tie cells"]:
 out("tie cell loads: " + ", ".join(f"{pin} {number}" for pin, number in tie_loads.most_common()))
 
 
+# Where the placement and fanout buffers lead back to, through buffers, and
+# how many buffers deep they sit
+def root(inst):
+    for depth in range(1, 1000):
+        net = inst.findITerm("A").getNet()
+        if net is None:
+            return "unconnected", depth
+        ports = [bterm.getName() for bterm in net.getBTerms()]
+        driver = net.getFirstDriverInst()
+        if ports or driver is None:
+            return (ports[0] if ports else "undriven"), depth
+        if not is_buffer(driver.getMaster()):
+            return plain(driver.getName()), depth
+        inst = driver
+    fail(f"buffer {inst.getName()} is more than 1000 buffers deep")
+
+
+roots = collections.Counter()
+deepest = collections.Counter()
+for group in ("placement buffering", "fanout and slew buffering"):
+    for inst in members[group]:
+        if is_buffer(inst.getMaster()):
+            name, depth = root(inst)
+            roots[name] += 1
+            deepest[name] = max(deepest[name], depth)
+out("placement and fanout buffers by the pin they repeat (deepest level): " + ", ".join(
+    f"{name} {number} ({deepest[name]})" for name, number in roots.most_common(6)))
+
 # Buffers that drive exactly one other buffer of the same class
 chain_members = {group: {inst.getId() for inst in members[group]} for group in members}
 

@@ -45,6 +45,7 @@ def edge_of(box):
 # ----------------------------------------------------------------------------
 planned = {edge: set(parse_pin_list(env(f"PINS_{edge.upper()}"))) for edge in ("south", "north", "west", "east")}
 pins = collections.defaultdict(list)
+shapes = collections.Counter()
 misplaced = []
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
@@ -61,6 +62,8 @@ for bterm in block.getBTerms():
     match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
     bus, bit = (match.group(1), int(match.group(2))) if match else (name, None)
     pins[edge].append((along, bus, bit, box.getTechLayer().getName()))
+    across, depth = (box.getDX(), box.getDY()) if edge in ("south", "north") else (box.getDY(), box.getDX())
+    shapes[(box.getTechLayer().getName(), across, depth)] += 1
 
 # A bus is listed as one run for each stretch that no other pin interrupts.
 out("Signal pins, pin centres from the block origin (lower left), um")
@@ -85,6 +88,9 @@ for edge in ("south", "north", "west", "east"):
 out()
 out("A bus range gives its bits in the order of the positions, from west to east on the south and north")
 out("edges and from south to north on the west and east edges.")
+out("pin shapes, width along the edge by depth into the block: " + ", ".join(
+    f"{layer} {micron(across):.2f} x {micron(depth):.2f} um {number}"
+    for (layer, across, depth), number in sorted(shapes.items())))
 out(f"pins off their planned edge: {len(misplaced)}" + (f" ({', '.join(misplaced[:10])})" if misplaced else ""))
 
 # ----------------------------------------------------------------------------
