@@ -29,6 +29,9 @@ S2    71da34d    6       GDS, ECO,    +0.042   0.000     +0.050  0         0    
                          signed
 S3    c20e8a9    6       GDS, ECO,    +0.042   0.000     +0.044  0         0         35,667   600,889   3,292.80 x 733.32
                          clean
+T1    9af0887    6       clock tree   +0.046   0.000     +0.042  -         -         35,667   600,889   3,292.80 x 733.32
+T2    f411d53    6       clock tree,  +0.096   0.000     +0.046  -         -         35,667   600,889   3,292.80 x 733.32
+                         unbalanced
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -38,7 +41,10 @@ kit deck's markers (route_first.rst, signoff_eco.rst). P1 ran on the RTL as it
 stood before the fetch controller's fixes were
 committed. Its capture registers had drifted from their banks
 (place_capture_registers.rst). P3 is the first run at ``LANES = 6``
-(lanes_choice.rst).
+(lanes_choice.rst). T1 and T2 stop after the clock tree and its repair, with
+and without the tree builder's latency balancing of gated branches
+(clock_root_balance.rst). Their slack uses placement wire estimates with
+propagated clocks.
 
 2. Worst paths by group
 =======================
