@@ -12,8 +12,15 @@ Moura-PSE integration notes
 Moura-PSE is one of four identical engines on the data-path chip, one for each
 exposure head. Each engine is the hardened level ``moura_pse``, placed between
 the rasterizer on its south side and the modulator data formatter on its north
-side. Its outline and main sizes are derived in the block specification,
-section 6. Its behaviour at the ports is given in the interface specification.
+side. The die is 3,312.96 x 756.00 um, with the core at 10.08 um (x) and
+11.34 um (y) inside it. Its outline and main sizes are derived in the block
+specification, section 6. Its behaviour at the ports is given in the interface
+specification.
+
+The measured figures in these notes come from the final database of run S3, a
+whole ``make signoff`` build from a clean checkout of commit c20e8a9, unless a
+figure names another run. The pin and supply figures were read from that
+database by ``make pin-report``.
 
 2. Clocks
 =========
@@ -34,7 +41,20 @@ Clock        Functional            Shift      Source
 The three streams are synchronous to ``clk``. The rasterizer, the formatter
 and the DMA side of the mesh port must therefore run on the same clock, and
 the chip times each interface with the block's Liberty views, which carry its
-clock insertion delay.
+clock insertion delay. The insertion delay from each clock pin to the block's
+registers, measured on the extracted layout, is given in the following table.
+The chip's clock tree should reach its own interface flops near the mean.
+
+============ ========== ================ ============== ==============
+Clock        Corner     Least            Mean           Most
+============ ========== ================ ============== ==============
+``clk``      slow       2.201 ns         2.581 ns       2.888 ns
+``clk``      typical    1.410 ns         1.649 ns       1.845 ns
+``clk``      fast       0.957 ns         1.119 ns       1.256 ns
+``ring_clk`` slow       1.174 ns         1.251 ns       1.326 ns
+``ring_clk`` typical    0.745 ns         0.798 ns       0.844 ns
+``ring_clk`` fast       0.499 ns         0.532 ns       0.568 ns
+============ ========== ================ ============== ==============
 
 3. Resets
 =========
@@ -42,8 +62,16 @@ clock insertion delay.
 Both resets are asynchronous and active low. Each is released inside the block
 through its own synchronizers, so the chip need not align a release with
 either clock. The clock of a domain must run for its release to take effect.
-Each reset must be held for at least the minimum length that the interface
-specification, section 4.1 gives.
+The minimum lengths of the interface specification, section 4.1, are given in
+the following table.
+
+=============== ============================ =====================================================
+Reset           Minimum length               Status valid at the ring (interface specification 4.5)
+=============== ============================ =====================================================
+``rst_n``       4 ``clk`` cycles             From the fourth ``ring_clk`` edge after the release
+``ring_rst_n``  4 ``ring_clk`` cycles (200   From the sixth ``ring_clk`` edge after the release
+                ns)
+=============== ============================ =====================================================
 
 At power-up the resets are applied in the following order:
 
@@ -51,9 +79,8 @@ At power-up the resets are applied in the following order:
 2. Run ``clk`` and ``ring_clk`` and hold both resets for at least their
    minimum lengths.
 3. Release the two resets, in either order.
-4. Once the status field is valid (the interface specification, section 4.5),
-   the ring host reads ``core_ready`` in every engine, shifts the first frame
-   and sends the strip records.
+4. Once the status field is valid, the ring host reads ``core_ready`` in every
+   engine, shifts the first frame and sends the strip records.
 
 The rasterizer and the DMA may start before the records arrive. After a core
 reset in operation they must start again at the first row and the first entry
@@ -87,51 +114,94 @@ with the engines' Liberty views and its own skew of ``ring_clk``.
 The source stream is on the south long edge, facing the rasterizer, and the
 output stream on the north long edge, facing the formatter. The mesh port and
 the ring are on the west short edge, towards the DMA, and the scan and test
-pins on the east edge. Pins lie on the routing tracks (0.48 um on Metal2 and
-0.42 um on Metal3). The order of the pins on each edge is given in the
-following table.
+pins on the east edge. Every signal pin is a 0.20 x 0.80 um shape at the die
+edge, on a routing track (0.48 um on Metal2 and 0.42 um on Metal3). The pins
+are given in the following table, by edge and in order of position. A
+position is the pin centre from the block origin at the lower left corner, in
+x on the south and north edges and in y on the west and east edges. A bus
+range lists its bits in the order of the positions.
 
-====== ========== ===============================================================================
-Edge   Layer      Pins, in order
-====== ========== ===============================================================================
-South  Metal2     ``src_data[0]`` to ``src_data[31]``, ``src_valid``, ``clk``, ``rst_n``,
-                  ``src_ready``, ``src_data[32]`` to ``src_data[63]``, from west to east, in the
-                  centre channel between the ``lo`` and ``hi`` banks
-North  Metal2     ``out_data[0]`` to ``out_data[31]``, ``out_valid``, ``out_ready``,
-                  ``out_data[32]`` to ``out_data[63]``, from west to east, centred on the edge
-West   Metal3     ``mesh_data[31]`` to ``mesh_data[0]``, ``mesh_valid``, ``mesh_ready``,
-                  ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_shift``, ``ring_update``,
-                  ``ring_out``, from north to south, between the mesh store and the bank row
-East   Metal3     ``scan_in[0]`` to ``scan_in[8]``, ``scan_out[0]`` to ``scan_out[8]``,
-                  ``scan_en``, ``test_mode``, from north to south
-====== ========== ===============================================================================
+====== ====== ==================== ====== ============ ============ ========
+Edge   Layer  Pins                 Count  From, um     To, um       Pitch
+====== ====== ==================== ====== ============ ============ ========
+South  Metal2 ``src_data[0:31]``   32     1,591.68     1,651.20     1.92
+South  Metal2 ``src_valid``        1      1,653.12
+South  Metal2 ``clk``              1      1,655.04
+South  Metal2 ``rst_n``            1      1,656.96
+South  Metal2 ``src_ready``        1      1,658.88
+South  Metal2 ``src_data[32:63]``  32     1,660.80     1,720.32     1.92
+North  Metal2 ``out_data[0:31]``   32     1,594.08     1,653.60     1.92
+North  Metal2 ``out_valid``        1      1,655.52
+North  Metal2 ``out_ready``        1      1,657.44
+North  Metal2 ``out_data[32:63]``  32     1,659.36     1,718.88     1.92
+West   Metal3 ``ring_out``         1      395.64
+West   Metal3 ``ring_update``      1      397.32
+West   Metal3 ``ring_shift``       1      399.00
+West   Metal3 ``ring_in``          1      400.68
+West   Metal3 ``ring_rst_n``       1      402.36
+West   Metal3 ``ring_clk``         1      404.04
+West   Metal3 ``mesh_ready``       1      405.72
+West   Metal3 ``mesh_valid``       1      407.40
+West   Metal3 ``mesh_data[0:31]``  32     409.08       461.16       1.68
+East   Metal3 ``test_mode``        1      478.80
+East   Metal3 ``scan_en``          1      480.48
+East   Metal3 ``scan_out[8:0]``    9      482.16       495.60       1.68
+East   Metal3 ``scan_in[8:0]``     9      497.28       510.72       1.68
+====== ====== ==================== ====== ============ ============ ========
+
+The south pins lie in the centre channel between the ``lo`` and ``hi`` banks,
+and the north pins are centred on the edge above them. The west pins lie
+between the bank row and the mesh store, and the east pins at the same height.
+Every pin is on the edge that the floorplan plans for it.
 
 6. Power
 ========
 
 The block has one supply domain with the nets ``VDD`` and ``VSS``. The macros'
 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are connected to them inside the
-block. The supply pins are vertical TopMetal1 straps, 2.2 um wide at a pitch of
-75.6 um, which run from the south to the north edge of the die. The chip grid
-on TopMetal2 lands on them. The block uses no layer above TopMetal1, and
-TopMetal2 over the block belongs to the chip grid.
+block. The supply pins are the vertical TopMetal1 straps of the block's grid,
+which run the full height of the die, from y = 0 to 756.00 um. The block uses
+no layer above TopMetal1, and TopMetal2 over the block belongs to the chip
+grid. The straps are given in the following table, with positions of the strap
+centres from the block origin.
 
-The static IR drop of the block is limited to 3% of the supply on each rail,
-from its TopMetal1 pins to the cells. Drops add through the hierarchy, so the
-drop of the chip grid up to the block's pins must fit within the chip's own
-budget less the block's 3%. The block's grid was sized for about 100 mW, a
-placement estimate, at which the drop was estimated below 0.2% on each rail.
-The drop measured at sign-off replaces this estimate.
+======= ======= ========= ========== ================ ================
+Net     Straps  Width     Pitch      First centre     Last centre
+======= ======= ========= ========== ================ ================
+``VSS`` 44      2.20 um   75.60 um   23.68 um         3,274.48 um
+``VDD`` 43      2.20 um   75.60 um   61.48 um         3,236.68 um
+======= ======= ========= ========== ================ ================
+
+``VSS`` and ``VDD`` therefore alternate every 37.80 um. The first ``VSS``
+strap lies 13.60 um inside the core edge, which is the grid's strap offset.
+Every strap carries a pin shape of its net. The chip's TopMetal2 straps run
+east to west across the block and land on the TopMetal1 straps with vias where
+they cross them, and every TopMetal1 strap must be crossed by at least one
+chip strap of its net near its south end and one near its north end.
+
+The specification's limit of 3% static drop per rail covers the whole path
+from the chip's supply to the cells, so the block and the chip grid share it.
+The block takes 0.2% of the 3% on each rail, the drop that its grid was sized
+for at 100 mW with each TopMetal1 strap fed at its two ends only. The chip grid
+has the remaining 2.8%, up to the block's TopMetal1 straps. The drop measured
+at sign-off of run S3, on the workload's activity (39.5 mW),
+was 0.078% (0.94 mV) on ``VDD`` and 0.069% (0.83 mV) on ``VSS``. That figure
+treats every TopMetal1 pin shape as an ideal source, so it leaves out the chip
+grid's own drop and the drop along a TopMetal1 strap between the chip's
+crossings. Sign-off holds the block to the whole 3% on its own, because it
+cannot see the chip grid, so the 0.2% share is not checked by it.
 
 7. Port timing budgets
 ======================
 
 An external delay is the part of the clock period that the chip uses outside
-the block, counted from the clock edge at the block's clock pin. The minimum
-external delay is 0 ns. Inputs are driven as by ``sg13g2_buf_4``, and every
-output drives 20 fF. The block is timed with 0.26 ns of setup uncertainty,
-50 ps of hold uncertainty and 5% on-chip variation. The functional-mode
-external delays are given in the following table.
+the block. It counts from the mean arrival of the clock edge at the block's
+registers, that is from the clock pin plus the mean insertion delay of
+section 2, and not from the clock pin itself. The minimum external delay is
+0 ns. Inputs are driven as by ``sg13g2_buf_4``, and every output drives 20 fF.
+The block is timed with 0.26 ns of setup uncertainty, 50 ps of hold
+uncertainty and 5% on-chip variation. The functional-mode external delays are
+given in the following table.
 
 ============================================== ============ ===================
 Ports                                          Clock        External delay
@@ -142,54 +212,115 @@ Ports                                          Clock        External delay
 ``ring_in``, ``ring_shift``, ``ring_update``,  ``ring_clk`` 20 ns
 ``ring_out``
 ``scan_in[7:0]``, ``scan_out[7:0]``            ``clk``      40% of the period
+                                                            (3.404 ns)
 ``scan_in[8]``, ``scan_out[8]``                ``ring_clk`` 40% of the period
+                                                            (20 ns)
 ============================================== ============ ===================
 
-In shift mode every port has 40% of its clock's period (20 ns). ``scan_en`` and
-``test_mode`` are constant within each mode. ``rst_n`` and ``ring_rst_n`` are
-asynchronous, and inside the block each reaches every flop that it clears
-within one period of that flop's clock. The block's own share of each period
-is derived in the block specification, section 5.
+In shift mode every port has 40% of its clock's period, 20 ns at 50 ns.
+``scan_en`` and ``test_mode`` are held constant within each mode.
+
+The chip must give the block the following at each port:
+
+- An input must be stable at the pin no later than its external delay after
+  the clock edge at the block's registers, and must not change before that
+  edge. The chip's launching flop, its clock-to-output delay and its wire
+  together use at most the external delay.
+- An output is valid at the pin by the period less its external delay less
+  the setup uncertainty after that edge, and holds its value until the edge.
+  The chip's wire and the setup of its capturing flop together use at most
+  the external delay, and its hold requirement, less the wire delay, must
+  not exceed 0 ns.
+
+The block's own share of each period is derived in the block specification,
+section 5. ``rst_n`` and ``ring_rst_n`` are asynchronous, and inside the block
+each reaches every flop that it clears within one period of that flop's clock.
 
 8. Scan
 =======
 
 Scan is full. Every flop is replaced by a mux-D scan flop after synthesis, and
-the chains are stitched after global placement. The block has nine chains.
-Chains 0 to 7 hold the ``clk`` flops and chain 8 the ``ring_clk`` flops, so no
-chain mixes clocks and none needs a lockup latch. In shift mode ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 20 MHz. ``scan_en`` also opens every
-clock gate.
+the chains are stitched after global placement. In shift mode ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 20 MHz. ``scan_en`` also opens
+every clock gate. No chain mixes clocks, so none needs a lockup latch. The
+chains of run S4 (commit 125871c), as stitched, are given in the following
+table.
 
-The stitched placement at ``LANES = 6`` (run P3) has 6,894 scan flops, with 815
-to 819 on each ``clk`` chain and 355 on the ``ring_clk`` chain. A load of the
-longest chain takes 819 shift cycles, or 41.0 us at 20 MHz.
+====== ============ ======= ================ ================
+Chain  Clock        Flops   Input            Output
+====== ============ ======= ================ ================
+0      ``clk``      818     ``scan_in[0]``   ``scan_out[0]``
+1      ``clk``      817     ``scan_in[1]``   ``scan_out[1]``
+2      ``clk``      818     ``scan_in[2]``   ``scan_out[2]``
+3      ``clk``      819     ``scan_in[3]``   ``scan_out[3]``
+4      ``clk``      815     ``scan_in[4]``   ``scan_out[4]``
+5      ``clk``      818     ``scan_in[5]``   ``scan_out[5]``
+6      ``clk``      817     ``scan_in[6]``   ``scan_out[6]``
+7      ``clk``      817     ``scan_in[7]``   ``scan_out[7]``
+8      ``ring_clk`` 355     ``scan_in[8]``   ``scan_out[8]``
+====== ============ ======= ================ ================
 
-Only the shift mode is signed off. Capture is timed only as far as the
-functional mode covers it, so the reset paths through the test-mode bypass are
-not timed for capture. The SRAM macros are in no chain, and their BIST ports
-are tied inactive inside the block, so memory test has no access at the
-block's pins.
+The chains hold 6,894 flops. A load of the longest chain takes 819 shift
+cycles, or 40.95 us at 20 MHz. The SRAM macros are in no chain.
 
-9. Hand-off views
+9. Hand-off files
 =================
 
-The views handed to the chip are given in the following table.
+Each file is written from the final routed database, by the make target named
+in the following table, into ``build/moura_pse``. A view exists only once its
+target has run, and the views follow the ECO stage when ``make eco`` or
+``make signoff`` builds the database.
 
-========== ===================================================== =====================================
-View       Content                                               Corners or modes
-========== ===================================================== =====================================
-GDS        Final layout
-LEF        Outline, signal pins on Metal2 and Metal3, supply
-           pins on TopMetal1, obstructions up to TopMetal1
-Liberty    Timing of the ports                                   Slow 1.08 V 125 C, typical 1.20 V
-                                                                 25 C, fast 1.32 V -40 C
-Netlist    Final Verilog netlist with the chains stitched
-SPEF       Extracted parasitics of the final layout              Maximum, nominal and minimum RC, one
-                                                                 for each corner above
-SDC        Constraints of the block                              ``func`` and ``shift``
-========== ===================================================== =====================================
+========================================= ============================================== =============
+File                                      Content                                        Written by
+========================================= ============================================== =============
+``final.gds``                             Final layout                                   ``make final``
+``views/moura_pse.lef``                   Outline, signal pins on Metal2 and Metal3,     ``make views``
+                                          supply pins on TopMetal1, obstructions on
+                                          Metal1 to TopMetal1
+``views/moura_pse_slow.lib``,             Timing model of the ports at the slow,         ``make views``
+``views/moura_pse_typ.lib``,              typical and fast corners
+``views/moura_pse_fast.lib``
+``views/moura_pse.v``                     Final netlist with the chains stitched,        ``make views``
+                                          filler left out
+``views/moura_pse.pwr.v``                 Final netlist with the supply connections,     ``make views``
+                                          filler included
+``views/moura_pse_slow.spef``,            Extracted parasitics of the final layout, one  ``make views``
+``views/moura_pse_typ.spef``,             for each corner
+``views/moura_pse_fast.spef``
+``views/moura_pse.func.sdc``,             Constraints of each mode, as read on the final ``make views``
+``views/moura_pse.shift.sdc``             database
+========================================= ============================================== =============
 
-Each view is produced by the flow's view stage from the final routed database,
-and a view exists only once that stage has run. The SRAM macros have no view at
--40 C, so the fast corner takes their -55 C view.
+The corners of the views are given in the following table. The SRAM macros
+have no view at -40 C, so the fast corner takes their -55 C view.
+
+========== ============== ====================================================
+Corner     Cells          Parasitics
+========== ============== ====================================================
+Slow       1.08 V, 125 C  Nominal extraction with 12% more capacitance
+Typical    1.20 V, 25 C   Nominal extraction
+Fast       1.32 V, -40 C  Nominal extraction with 12% less capacitance
+========== ============== ====================================================
+
+The constraint views refer the port delays to a register clock pin inside the
+block, so they serve to time the block's netlist within the chip's own
+timing. With the Liberty views, the chip applies section 7 in its own
+constraints.
+
+10. Not covered
+===============
+
+The following is not covered by the block's sign-off or by these notes:
+
+- Capture mode is not a timed mode. Only ``func`` and ``shift`` are signed
+  off, so a capture cycle is timed only as far as the functional mode covers
+  it. The reset paths through the test-mode bypass and the switching of
+  ``scan_en`` between shift and capture are not timed.
+- The SRAM macros' BIST ports are tied inactive inside the block, so memory
+  test has no access at the block's pins, and the macros are in no chain.
+- The IR drop of the chip grid up to the block's TopMetal1 straps is not
+  included in the block's figure, nor is the drop along a strap between the
+  chip's crossings (section 6).
+- Nothing checks the content of the views against the final database.
+- The fast corner's SRAM timing rests on the macros' -55 C view.
