@@ -270,19 +270,25 @@ final: $(BUILD)/final.gds
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-VIEWS     := $(BUILD)/views
-VIEW_SDCS := $(VIEWS)/sdc
+VIEWS      := $(BUILD)/views
+VIEW_SDCS  := $(BUILD)/view_sdc
+view_check  = $(OPENROAD_PY) flow/check_views.py $(1) $(BUILD)/final.odb
 
 # The timing models are written from a copy of the functional constraints
 # without the driving cell, and each corner and mode in a session of its own.
 $(STAMPS)/10_views: $(STAMPS)/9_final FORCE
-	@$(call stamp,$< flow/views.tcl $(SDC_FILES),FILL_CELLS)
+	@$(call stamp,$< flow/views.tcl flow/check_views.py flow/check_views.tcl $(SDC_FILES),FILL_CELLS)
 
-# The shift constraints are written last, so they stand for the whole set.
-$(VIEWS)/$(notdir $(SDC_SHIFT)): $(STAMPS)/10_views $(BUILD)/final.odb
-	@mkdir -p $(VIEW_SDCS)
+# The shift constraints are the last view written, so they stand for the
+# whole set, and a failed read-back check removes them. The copy of the
+# constraints that the models are written from sources the project's own
+# helpers, so it is kept outside the views.
+$(VIEWS)/$(notdir $(SDC_SHIFT)): $(STAMPS)/10_views $(BUILD)/final.odb $(BUILD)/final.gds
+	@rm -rf $(VIEWS) $(VIEW_SDCS)
+	@mkdir -p $(VIEWS) $(VIEW_SDCS)
 	@sed '/set_driving_cell/d' constraints/$(DESIGN_NAME).common.sdc > $(VIEW_SDCS)/$(DESIGN_NAME).common.sdc
 	@cp $(SDC_FLOW) $(VIEW_SDCS)/
+	@cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN_NAME).gds
 	@for corner in slow typ fast; do \
 	  $(call run,VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEW_SDCS)/$(notdir $(SDC_FLOW)) \
 	    $(OPENROAD) flow/views.tcl,10_views_$$corner); \
@@ -290,6 +296,8 @@ $(VIEWS)/$(notdir $(SDC_SHIFT)): $(STAMPS)/10_views $(BUILD)/final.odb
 	@for sdc in $(SDC_FLOW) $(SDC_SHIFT); do \
 	  $(call run,VIEW_CORNER=slow VIEW_DIR=$(VIEWS) VIEW_MODE_SDC=$$sdc $(OPENROAD) flow/views.tcl,10_views_$$(basename $$sdc)); \
 	done
+	@$(call run,$(call view_check,$(VIEWS)),10_views_check)
+	@grep -E "^views check" $(LOGS)/10_views_check.log
 	@ls $(VIEWS)
 
 views: $(VIEWS)/$(notdir $(SDC_SHIFT))
