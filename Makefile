@@ -37,7 +37,7 @@ finish   = mv $@.tmp $@
 
 .PHONY: all ci synth floorplan pdn gpl stitch place ci-flow ci-early flow-check \
         flow-check-selftest clean-flow FORCE cts grt route final views signoff \
-        signoff-checks eco
+        signoff-checks eco views-selftest
 all: place
 FORCE:
 
@@ -301,6 +301,31 @@ $(VIEWS)/$(notdir $(SDC_SHIFT)): $(STAMPS)/10_views $(BUILD)/final.odb $(BUILD)/
 	@ls $(VIEWS)
 
 views: $(VIEWS)/$(notdir $(SDC_SHIFT))
+
+# Each damaged copy of the views must fail the read-back check with the
+# expected message, and the intact copy must pass. The test reads the views
+# as they stand, so it never starts a layout build.
+VIEW_COPIES := $(CHECKS)/views
+
+views-selftest:
+	@test -f $(VIEWS)/$(notdir $(SDC_SHIFT)) || { echo "[ERROR FLOW] no checked views in $(VIEWS)"; exit 1; }
+	@rm -rf $(VIEW_COPIES)
+	@python3 flow/check_views_damage.py $(VIEWS) $(VIEW_COPIES) $(DESIGN_NAME)
+	@$(call view_check,$(VIEW_COPIES)/intact) > $(CHECKS)/views_intact.log 2>&1 \
+	  || { tail -n 30 $(CHECKS)/views_intact.log; exit 1; }
+	@echo "selftest views_intact: passes"
+	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/lef_pin_dropped),views_lef_pin_dropped,$(DESIGN_NAME).lef: out_valid missing)
+	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/lef_pin_wrong_edge),views_lef_pin_wrong_edge,FAIL  lef pin edges)
+	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/lef_pin_wrong_layer),views_lef_pin_wrong_layer,FAIL  lef pin layers)
+	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/lef_top_obstruction),views_lef_top_obstruction,obstruction on TopMetal2)
+	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/lef_supply_off_strap),views_lef_supply_off_strap,FAIL  lef supply pins)
+	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/liberty_port_dropped),views_liberty_port_dropped,FAIL  liberty ports)
+	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/liberty_slow_as_fast),views_liberty_slow_as_fast,FAIL  liberty corners)
+	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/liberty_cell_area),views_liberty_cell_area,FAIL  liberty area)
+	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/liberty_supply_as_pin),views_liberty_supply_as_pin,FAIL  liberty supplies)
+	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/sdc_unknown_pin),views_sdc_unknown_pin,FAIL  sdc names)
+	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/sdc_sourced_helper),views_sdc_sourced_helper,FAIL  sdc text)
+	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/spef_missing),views_spef_missing,FAIL  files)
 
 # ----------------------------------------------------------------------------
 # Reports on the final database

@@ -186,9 +186,10 @@ for corner in corners:
         mapped = re.search(rf"voltage_map\s*\(\s*{supply}\s*,\s*([0-9.]+)\s*\)", text)
         body = re.search(rf"pg_pin\s*\(\s*\"?{supply}\"?\s*\)\s*\{{([^}}]*)\}}", text)
         pg_type = "primary_power" if kind == "POWER" else "primary_ground"
-        check(mapped is not None and abs(float(mapped.group(1)) - level) < 1e-6
-              and body is not None and pg_type in body.group(1) and f"voltage_name : {supply}" in body.group(1),
-              "liberty supplies", f"{name}_{corner}.lib: {supply} is a {pg_type} pin at {level} V")
+        supplied = (mapped is not None and abs(float(mapped.group(1)) - level) < 1e-6 and body is not None
+                    and pg_type in body.group(1) and f"voltage_name : {supply}" in body.group(1))
+        check(supplied, "liberty supplies",
+              f"{name}_{corner}.lib: {supply} is {'' if supplied else 'not '}a {pg_type} pin at {level} V")
 
     area = re.search(r"\n\s*area\s*:\s*([0-9.]+)\s*;", text)
     outline = block.getDieArea().dx() * block.getDieArea().dy() / block.getDbUnitsPerMicron() ** 2
