@@ -85,3 +85,22 @@ reason = "request and acknowledge toggles, sticky status bits and the Gray recor
 scheme = "qualified"
 from   = ["shadow[*]_reg"]
 reason = "the shadow holds still from the request until the copy, which the synchronized request enables"
+
+# ============================================================================
+# Committed hand-off views
+# ============================================================================
+[[rebuilt]]
+committed = "views/moura_pse.lef"
+built     = "build/moura_pse/views/moura_pse.lef"
+
+[[rebuilt]]
+committed = "views/moura_pse_slow.lib"
+built     = "build/moura_pse/views/moura_pse_slow.lib"
+
+[[rebuilt]]
+committed = "views/moura_pse_typ.lib"
+built     = "build/moura_pse/views/moura_pse_typ.lib"
+
+[[rebuilt]]
+committed = "views/moura_pse_fast.lib"
+built     = "build/moura_pse/views/moura_pse_fast.lib"
