@@ -303,5 +303,5 @@ out("buffers driving one buffer of their own class: " + ", ".join(
                                               "timing repair", "hold buffers", "clock tree")))
 
 with open(report_file, "w") as handle:
-    handle.write("\n".join(lines) + "\n")
+    handle.write("\n".join(line.rstrip() for line in lines) + "\n")
 print("\n".join(lines))

@@ -131,5 +131,5 @@ out(f"settings: strap width {env_float('PDN_TM1_WIDTH'):.2f} um, pitch {env_floa
       f"offset {env_float('PDN_TM1_OFFSET'):.2f} um")
 
 with open(report_file, "w") as handle:
-    handle.write("\n".join(lines) + "\n")
+    handle.write("\n".join(line.rstrip() for line in lines) + "\n")
 print("\n".join(lines))
