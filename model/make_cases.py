@@ -366,6 +366,24 @@ def case_rightedge(lanes):
     return records, source, mesh, lanes, 0
 
 
+def case_overlap(lanes):
+    rng = random.Random(113)
+    out_width, out_rows, src_width, src_rows = fit_width(192, lanes), 48, 64, 52
+    pitch = fit_pitch(3, out_width, lanes)
+    area = area_fields(out_rows, x0=2.2, y0=0.35, dxdx=1.0, dxdy=0.37, dydx=0.004, dydy=1.0)
+
+    # Mesh dx falls by 7/8 pixel per output pixel while the lane step stays
+    # at 1.0, so a group steps by 3/4 pixel at six lanes and reaches back up
+    # to a beat below the last beat of the group before it.
+    def point(i, j):
+        return -1792 * i + noise(rng, 6), noise(rng, 12)
+
+    records = [strip_record(src_width, src_rows, out_width, out_rows, pitch, lanes, area)]
+    source = source_beats(rng, src_width, src_rows, slope_x=19, slope_y=11)
+    mesh = mesh_entries(pitch, out_rows, point)
+    return records, source, mesh, lanes, 0
+
+
 def case_lanes_warp(lanes, seed):
     rng = random.Random(seed)
     out_width = 96 if lanes == 6 else 112
@@ -418,6 +436,7 @@ CASES = {
     "extent": case_extent,
     "sequence": case_sequence,
     "rightedge": case_rightedge,
+    "overlap": case_overlap,
 }
 
 # Fixed LANES, whatever the design's value
@@ -467,6 +486,12 @@ def rows_per_pair(result):
         counts[row[0].row] = counts.get(row[0].row, 0) + 1
     pairs = sorted(counts)
     return [counts[pair] for pair in pairs[1:-1]]
+
+
+def beat_range(group, lanes, src_width):
+    # Beats from the group's first pixel to its last lane's right neighbour
+    last = min(((group.x + (lanes - 1) * group.lane_step) >> model.FRACTION_BITS) + 1, src_width - 1)
+    return (group.x >> model.FRACTION_BITS) >> 3, last >> 3
 
 
 def check_properties(name, records, result, expected_status):
@@ -581,6 +606,19 @@ def check_properties(name, records, result, expected_status):
                 for previous, group in zip(groups, groups[1:])),
         }
         problems += [f"no {label}" for label, present in checks.items() if not present]
+    if name == "overlap":
+        reaching = [0, 0]
+        for left, right in zip(result.groups, result.groups[1:]):
+            if right.row_first or right.row != left.row:
+                continue
+            width = strips[left.strip].src_width
+            _, left_last = beat_range(left, lanes, width)
+            right_first, _ = beat_range(right, lanes, width)
+            if right_first < left_last:
+                reaching[left_last & 1] += 1
+        for parity, label in enumerate(("even", "odd")):
+            if reaching[parity] < 200:
+                problems.append(f"{reaching[parity]} groups start below an {label} last beat of the group before, 200 intended")
     return problems
 
 

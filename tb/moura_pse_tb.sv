@@ -1020,6 +1020,16 @@ module moura_pse_tb;
     run_case("areas", 1'b0);
   endtask
 
+  // Groups of the overlap case reach back into beats that the group before
+  // them staged. Sink stalls let the look-ahead run dry, so most of them are
+  // planned against the last allocation rather than one still in flight.
+  task automatic test_backtrack();
+    power_on_reset();
+    run_case("backtrack", 1'b0);
+    sink_stall_percent = 50;
+    run_case("overlap", 1'b0);
+  endtask
+
   task automatic test_meshwrap();
     power_on_reset();
     mesh_gap_percent = 45;
@@ -1543,7 +1553,7 @@ module moura_pse_tb;
       "workload":    test_workload();
       "magnify":     test_magnify();
       "downscale":   test_plain("downscale");
-      "backtrack":   test_plain("backtrack");
+      "backtrack":   test_backtrack();
       "stall":       test_stall();
       "stripes":     test_plain("stripes");
       "meshwrap":    test_meshwrap();
