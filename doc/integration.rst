@@ -17,10 +17,11 @@ side. The die is 3,312.96 x 756.00 um, with the core at 10.08 um (x) and
 specification, section 6. Its behaviour at the ports is given in the interface
 specification.
 
-The measured figures in these notes come from the final database of run S3, a
-whole ``make signoff`` build from a clean checkout of commit c20e8a9, unless a
+The measured figures in these notes come from the final database of run S4, a
+whole ``make signoff`` build from a clean checkout of commit 125871c, unless a
 figure names another run. The pin and supply figures were read from that
-database by ``make pin-report``.
+database by ``make pin-report``, and the insertion delays are those of the
+flow's clock report on its extracted parasitics.
 
 2. Clocks
 =========
@@ -183,11 +184,11 @@ The specification's limit of 3% static drop per rail covers the whole path
 from the chip's supply to the cells, so the block and the chip grid share it.
 The block takes 0.2% of the 3% on each rail, the drop that its grid was sized
 for at 100 mW with each TopMetal1 strap fed at its two ends only. The chip grid
-has the remaining 2.8%, up to the block's TopMetal1 straps. The drop measured
-at sign-off of run S3, on the workload's activity (39.5 mW),
-was 0.078% (0.94 mV) on ``VDD`` and 0.069% (0.83 mV) on ``VSS``. That figure
-treats every TopMetal1 pin shape as an ideal source, so it leaves out the chip
-grid's own drop and the drop along a TopMetal1 strap between the chip's
+has the remaining 2.8%, up to the block's TopMetal1 straps. The drop that the
+sign-off IR check of run S4 measured on the workload's activity (39.5 mW) was
+0.078% (0.94 mV) on ``VDD`` and 0.069% (0.83 mV) on ``VSS``. That check holds
+every TopMetal1 pin shape at the ideal supply, so its figure leaves out the
+chip grid's own drop and the drop along a TopMetal1 strap between the chip's
 crossings. Sign-off holds the block to the whole 3% on its own, because it
 cannot see the chip grid, so the 0.2% share is not checked by it.
 
@@ -222,15 +223,14 @@ In shift mode every port has 40% of its clock's period, 20 ns at 50 ns.
 
 The chip must give the block the following at each port:
 
-- An input must be stable at the pin no later than its external delay after
-  the clock edge at the block's registers, and must not change before that
-  edge. The chip's launching flop, its clock-to-output delay and its wire
-  together use at most the external delay.
-- An output is valid at the pin by the period less its external delay less
-  the setup uncertainty after that edge, and holds its value until the edge.
-  The chip's wire and the setup of its capturing flop together use at most
-  the external delay, and its hold requirement, less the wire delay, must
-  not exceed 0 ns.
+- At an input, the chip's path from the clock edge at the block's registers
+  to the pin takes at most the external delay, so that the data is stable by
+  then, and at least 0 ns, so that it does not change before that edge.
+- An output is valid at the pin by the period less its external delay and the
+  setup uncertainty, counted from the clock edge at the block's registers, and
+  changes no earlier than that edge. The chip's wire from the pin and the setup
+  of its capturing flop take at most the external delay, and the capturing
+  flop's hold requirement less the wire delay must not exceed 0 ns.
 
 The block's own share of each period is derived in the block specification,
 section 5. ``rst_n`` and ``ring_rst_n`` are asynchronous, and inside the block
@@ -243,8 +243,7 @@ Scan is full. Every flop is replaced by a mux-D scan flop after synthesis, and
 the chains are stitched after global placement. In shift mode ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 20 MHz. ``scan_en`` also opens
 every clock gate. No chain mixes clocks, so none needs a lockup latch. The
-chains of run S4 (commit 125871c), as stitched, are given in the following
-table.
+chains of run S4, as stitched, are given in the following table.
 
 ====== ============ ======= ================ ================
 Chain  Clock        Flops   Input            Output
@@ -266,31 +265,40 @@ cycles, or 40.95 us at 20 MHz. The SRAM macros are in no chain.
 9. Hand-off files
 =================
 
-Each file is written from the final routed database, by the make target named
-in the following table, into ``build/moura_pse``. A view exists only once its
-target has run, and the views follow the ECO stage when ``make eco`` or
-``make signoff`` builds the database.
+Each file is written from the final routed database into
+``build/moura_pse/views`` by ``make views``, except the layout, which
+``make final`` writes as ``build/moura_pse/final.gds`` and ``make views``
+copies beside the others. A view exists only once its target has run, and the
+views follow the ECO stage when ``make eco`` or ``make signoff`` builds the
+database. The files are given in the following table.
 
-========================================= ============================================== =============
-File                                      Content                                        Written by
-========================================= ============================================== =============
-``final.gds``                             Final layout                                   ``make final``
-``views/moura_pse.lef``                   Outline, signal pins on Metal2 and Metal3,     ``make views``
+========================================= ===============================================
+File                                      Content
+========================================= ===============================================
+``moura_pse.gds``                         Final layout
+``moura_pse.lef``                         Outline, signal pins on Metal2 and Metal3,
                                           supply pins on TopMetal1, obstructions on
                                           Metal1 to TopMetal1
-``views/moura_pse_slow.lib``,             Timing model of the ports at the slow,         ``make views``
-``views/moura_pse_typ.lib``,              typical and fast corners
-``views/moura_pse_fast.lib``
-``views/moura_pse.v``                     Final netlist with the chains stitched,        ``make views``
+``moura_pse_slow.lib``,                   Timing model of the ports at each corner, with
+``moura_pse_typ.lib``,                    ``VDD`` and ``VSS`` as supply pins and the
+``moura_pse_fast.lib``                    outline as its area
+``moura_pse.v``                           Final netlist with the chains stitched,
                                           filler left out
-``views/moura_pse.pwr.v``                 Final netlist with the supply connections,     ``make views``
+``moura_pse.pwr.v``                       Final netlist with the supply connections,
                                           filler included
-``views/moura_pse_slow.spef``,            Extracted parasitics of the final layout, one  ``make views``
-``views/moura_pse_typ.spef``,             for each corner
-``views/moura_pse_fast.spef``
-``views/moura_pse.func.sdc``,             Constraints of each mode, as read on the final ``make views``
-``views/moura_pse.shift.sdc``             database
-========================================= ============================================== =============
+``moura_pse_slow.spef``,                  Extracted parasitics of the final layout, one
+``moura_pse_typ.spef``,                   for each corner
+``moura_pse_fast.spef``
+``moura_pse.func.sdc``,                   Constraints of each mode, as read on the final
+``moura_pse.shift.sdc``                   database
+========================================= ===============================================
+
+``make views`` ends with a read-back check of the views, which fails on a
+missing port, a pin off its edge or layer, a supply pin off the TopMetal1
+straps, any shape on TopMetal2, a corner mix-up or a constraint name that
+matches nothing. The LEF and the three Liberty views are also kept in the
+repository under ``views/``, and sign-off compares them with the views of
+each build.
 
 The corners of the views are given in the following table. The SRAM macros
 have no view at -40 C, so the fast corner takes their -55 C view.
@@ -317,10 +325,13 @@ The following is not covered by the block's sign-off or by these notes:
   off, so a capture cycle is timed only as far as the functional mode covers
   it. The reset paths through the test-mode bypass and the switching of
   ``scan_en`` between shift and capture are not timed.
+- ``scan_en`` reaches its 7,029 loads (the scan flops and clock gates) through
+  buffer chains up to 92 deep, whose delay no check measures, because its
+  paths are false in the flow and constant at sign-off. The tester must leave
+  it time to settle before the next clock edge after it changes.
 - The SRAM macros' BIST ports are tied inactive inside the block, so memory
   test has no access at the block's pins, and the macros are in no chain.
 - The IR drop of the chip grid up to the block's TopMetal1 straps is not
   included in the block's figure, nor is the drop along a strap between the
   chip's crossings (section 6).
-- Nothing checks the content of the views against the final database.
 - The fast corner's SRAM timing rests on the macros' -55 C view.
