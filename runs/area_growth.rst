@@ -23,8 +23,8 @@ instance name prefix that the tool stage gives them. An instance that fits no
 class stops the report, and a synthesized netlist with one instance line
 removed was seen to stop it. It was run on the final database of run S4, the
 whole ``make signoff`` build of commit 125871c from a clean checkout, and on
-the working build in ``build/moura_pse``. The two differ only in one
-placement buffer, 5.5 um2 larger in S4.
+the working build in ``build/moura_pse``. The two differ only in the size of
+one placement buffer, 5.4 um2 larger in S4.
 
 2. Definition of the area figures
 =================================
@@ -55,26 +55,27 @@ Core                                   2,414,676
 The classes of the final database of run S4 are given in the following table.
 Synthesized area is the area that the same instances had in the synthesized
 netlist. The 135 clock gates were made by synthesis and are counted with the
-clock tree, unchanged.
+clock tree, unchanged. The 11 removed cells are synthesized cells that the
+final database no longer holds, so they are not in the cell total.
 
-=========================== ======== ============ ============ ============ ======
-Class                       Cells    Synthesized  Final, um2   Growth, um2  Share
-=========================== ======== ============ ============ ============ ======
-Synthesized, unchanged      28,636   258,390.5    258,390.5    0.0          0.0%
-Scan flop swap              6,863    336,210.1    435,828.0    +99,617.8    32.6%
-Resized by repair           97       2,072.0      2,839.5      +767.5       0.3%
-Removed by the flow         11       79.8         0.0          -79.8        0.0%
-Port buffers                188                   1,366.2      +1,366.2     0.4%
-Placement buffering         4,679                 36,273.5     +36,273.5    11.9%
-Fanout and slew buffering   100                   923.5        +923.5       0.3%
-Timing repair               48                    440.9        +440.9       0.1%
-Hold buffers                734                   11,985.9     +11,985.9    3.9%
-Clock tree                  3,003    4,164.0      121,436.0    +117,271.9   38.3%
-Tie cells                   5,135                 37,267.8     +37,267.8    12.2%
-Taps                        0                     0.0          0.0          0.0%
-Antenna diodes              15                    81.6         +81.6        0.0%
-Total                       49,498   600,916.6    906,833.5    +305,916.9
-=========================== ======== ============ ============ ============ ======
+=========================== ======== ================ ============ ============ ======
+Class                       Cells    Synthesized, um2 Final, um2   Growth, um2  Share
+=========================== ======== ================ ============ ============ ======
+Synthesized, unchanged      28,636   258,390.5        258,390.5    0.0          0.0%
+Scan flop swap              6,863    336,210.1        435,828.0    +99,617.8    32.6%
+Resized by repair           97       2,072.0          2,839.5      +767.5       0.3%
+Removed by the flow         11       79.8             0.0          -79.8        0.0%
+Port buffers                188                       1,366.2      +1,366.2     0.4%
+Placement buffering         4,679                     36,273.5     +36,273.5    11.9%
+Fanout and slew buffering   100                       923.5        +923.5       0.3%
+Timing repair               48                        440.9        +440.9       0.1%
+Hold buffers                734                       11,985.9     +11,985.9    3.9%
+Clock tree                  3,003    4,164.0          121,436.0    +117,271.9   38.3%
+Tie cells                   5,135                     37,267.8     +37,267.8    12.2%
+Taps                        0                         0.0          0.0          0.0%
+Antenna diodes              15                        81.6         +81.6        0.0%
+Total                       49,498   600,916.6        906,833.5    +305,916.9
+=========================== ======== ================ ============ ============ ======
 
 The report checks that the classes hold every instance of the database and that
 their growth adds up to the difference of the totals::
