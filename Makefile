@@ -133,7 +133,7 @@ stitch: $(BUILD)/4_scan.odb
 # ----------------------------------------------------------------------------
 # Timing repair and detailed placement
 # ----------------------------------------------------------------------------
-REPAIR_SETTINGS = SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN
+REPAIR_SETTINGS = SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
 
 $(STAMPS)/5_repair: $(STAMPS)/4_scan FORCE
 	@$(call stamp,$< flow/repair.tcl,$(REPAIR_SETTINGS))
@@ -155,7 +155,7 @@ place: $(BUILD)/5_place.odb
 # ----------------------------------------------------------------------------
 # Clock tree and post-tree repair
 # ----------------------------------------------------------------------------
-CTS_SETTINGS  = CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
+CTS_SETTINGS  = CTS_BUF_LIST CTS_ROOT_BUF CTS_TREE_BUF CTS_LEAF_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
                 CTS_MIN_LAYER CTS_SRAM_BUF CTS_BALANCE_GATED MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 
 # Clock latency, skew and slew are read with one corner in each session.

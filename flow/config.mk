@@ -102,21 +102,27 @@ export MAX_ROUTING_LAYER  = Metal5
 export SLEW_MARGIN        = 20
 export CAP_MARGIN         = 20
 export SETUP_MARGIN       = 0.0
-export HOLD_MARGIN        = 0.03
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # Liberty holds every pin to a fanout of 8, so a leaf cluster takes 8 sinks
 # at most. Trunks across the 3.3 mm core are rebuffered every 100 um.
+# Named, the trunk and leaf buffers are smaller than the root's. Left to
+# itself the tree builder put sg13g2_buf_16 everywhere, 2,443 of them, most
+# leaves driving four flops or fewer.
 export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF         = sg13g2_buf_16
+export CTS_TREE_BUF         = sg13g2_buf_8
+export CTS_LEAF_BUF         = sg13g2_buf_4
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE     = 100
 export CTS_MIN_LAYER        = Metal3
 export CTS_SRAM_BUF         = sg13g2_buf_8
-export CTS_BALANCE_GATED   ?= 1
+# The ungated registers are delayed to the gated ones (specification,
+# section 4.5). 0 turns that off.
+export CTS_BALANCE_GATED    = 1
 # The flow's wire estimate is nominal at both corners, and sign-off's fast
 # corner has minimum RC, so hold is repaired with some margin.
 export CTS_HOLD_MARGIN      = 0.05

@@ -70,6 +70,8 @@ if {!$::env(CTS_BALANCE_GATED)} {
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUF_LIST) \
   -root_buf $::env(CTS_ROOT_BUF) \
+  -tree_buf $::env(CTS_TREE_BUF) \
+  -sink_clustering_buffer $::env(CTS_LEAF_BUF) \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \

@@ -20,9 +20,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
-# Both corners are loaded, so hold is repaired at the slow corner too, where
-# the SRAM inputs need 0.74 to 1.02 ns. Clocks are still ideal here, and the
-# tree stage repairs hold again on the real latencies.
+# Hold waits for the clock tree. On ideal clocks it buffered the SRAM inputs
+# for their slow-corner hold of 0.74 to 1.02 ns, which the tree stage then
+# covers by clocking each SRAM ahead of the registers that drive it.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
@@ -30,10 +30,6 @@ estimate_parasitics -placement
 # Legalizing can move a buffer out of a chain that setup repair strung on
 # unlegalized positions, so setup is repaired once more on legal ones.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-detailed_placement
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
