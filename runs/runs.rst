@@ -29,9 +29,13 @@ S2    71da34d    6       GDS, ECO,    +0.042   0.000     +0.050  0         0    
                          signed
 S3    c20e8a9    6       GDS, ECO,    +0.042   0.000     +0.044  0         0         35,667   600,889   3,292.80 x 733.32
                          clean
+S4    125871c    6       GDS, ECO,    +0.042   0.000     +0.044  0         0         35,667   600,889   3,292.80 x 733.32
+                         signed off
 T1    9af0887    6       clock tree   +0.046   0.000     +0.042  -         -         35,667   600,889   3,292.80 x 733.32
 T2    f411d53    6       clock tree,  +0.096   0.000     +0.046  -         -         35,667   600,889   3,292.80 x 733.32
                          unbalanced
+E1    32fdd34    6       global       -0.026   -0.026    +0.050  0         -         35,667   600,889   3,292.80 x 733.32
+                         route
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -44,7 +48,10 @@ committed. Its capture registers had drifted from their banks
 (lanes_choice.rst). T1 and T2 stop after the clock tree and its repair, with
 and without the tree builder's latency balancing of gated branches
 (clock_root_balance.rst). Their slack uses placement wire estimates with
-propagated clocks.
+propagated clocks. S4 is the first whole run that ended SIGNOFF PASS
+(signoff_s4.rst). E1 stops at global route with the smaller clock buffers and
+without hold repair before the tree (clock_tree_size.rst), and its slack uses
+global-route estimates.
 
 2. Worst paths by group
 =======================
