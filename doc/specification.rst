@@ -406,24 +406,39 @@ the macros' BIST inputs inactive and their ``A_DLY`` and ``B_DLY`` inputs to 1.
 --------------
 
 The ``clk`` tree is built from the pin on the south edge as a buffered trunk
-of ``sg13g2_buf_16`` every 100 um, with leaf clusters of at most 8 sinks
-because the library limits every pin to a fanout of 8. The trunk's sinks are
-the 474 ungated registers and the clock pins of the 133 clock gates, and each
-gate drives a gated subtree of its own. The SRAM clock pins are driven from
-the tree net one level above the clock gate of their read-capture registers,
-each through a ``sg13g2_buf_8``, so that an SRAM is clocked ahead of the
-registers that capture its read data.
+with a buffer every 100 um, and leaf clusters of at most 8 sinks within
+50 um, because the library limits every pin to a fanout of 8. The root buffer
+is ``sg13g2_buf_16``, the tree buffers ``sg13g2_buf_8`` and the leaf buffers
+of the ungated registers ``sg13g2_buf_4``. The tree builder still sizes part
+of each gated subtree with ``sg13g2_buf_16`` where its characterization asks
+for it. The trunk's sinks are the 474 ungated registers and the clock pins of
+the 133 clock gates, and each gate drives a gated subtree of its own. The SRAM
+clock pins are driven from the tree net one level above the clock gate of
+their read-capture registers, each through a ``sg13g2_buf_8``, so that an
+SRAM is clocked ahead of the registers that capture its read data.
 
 A gated register is clocked later than an ungated one by the gate's delay and
 its subtree, about 0.9 ns at the slow corner. The tree builder's latency
-balancing therefore delays the ungated registers with nine ``sg13g2_buf_16``
-at the root and the shallow gated branches with 69 more, and ``ring_clk``
-with 6. The delay buffers must stay, because the port budgets count from the
-mean clock arrival and sign-off holds the port registers within 500 ps of
-it. Without them the register that launches ``out_valid`` was clocked
-0.785 ns before the mean, and the slow-corner skew rose from 0.43 to 1.24 ns
-(runs T1 and T2 of the run table). They cost 3,810 um2 and about 1.3 mW of
-clock power at the typical corner.
+balancing therefore delays the ungated registers with a chain of
+``sg13g2_buf_16`` at the root and the shallow gated branches with further
+delay buffers, 91 in all on the two clocks in run S5. The delay buffers must
+stay, because the port budgets count from the mean clock arrival and sign-off
+holds the port registers within 500 ps of it. Without them the register that
+launches ``out_valid`` was clocked 0.785 ns before the mean, and the
+slow-corner skew rose from 0.43 to 1.24 ns (runs T1 and T2 of the run table).
+They cost about 4,100 um2 and 1.3 mW of clock power at the typical corner.
+
+The tree's figures on the extracted layout of run S5 are given in the
+following table.
+
+========================== ============ ============ ============
+Figure                     Slow         Typical      Fast
+========================== ============ ============ ============
+``clk`` mean latency       2.864 ns     1.795 ns     1.179 ns
+``clk`` skew               0.368 ns     0.222 ns     0.163 ns
+``ring_clk`` mean latency  1.341 ns     0.846 ns     0.554 ns
+Register clock pin slew    218 ps       145 ps       97 ps
+========================== ============ ============ ============
 
 5. Timing budgets
 =================

@@ -72,4 +72,28 @@ Without the repair before the tree, global routing repairs more hold (236
 buffers against 54), but the total falls from 665 to 529.
 
 The whole run S5 rebuilt the design with these settings from a clean
-checkout. Its figures are in the run table.
+checkout of commit 32fdd34, and its global route equalled E1's figure for
+figure. Its final database holds 1,275 ``sg13g2_buf_16``, 1,058
+``sg13g2_buf_8`` and 110 ``sg13g2_buf_4`` tree buffers. The leaf buffer
+setting reaches only the clusters of the ungated registers. The gated
+subtrees keep ``sg13g2_buf_16`` where the builder's characterization chose
+it, 1,126 of them at the level that drives flops. The tree buffers' area fell
+from 110,815 to 84,386 um2. Taking ``sg13g2_buf_16`` out of the buffer list
+would shrink those as well, but the register clock pin slew at the typical
+corner is already 145 ps in S5, against sign-off's 150 ps, so that was not
+tried.
+
+The figures of S5 on its extracted layout, against S4, are given in the
+following table. They come from the final stage's reports.
+
+=============================================== ================ ================
+Figure                                          S4               S5
+=============================================== ================ ================
+Setup WNS, slow, ns                             +0.042           +0.086
+Hold WNS, ns                                    +0.044           +0.043
+``clk`` mean latency, slow, ns                  2.581            2.864
+``clk`` skew, slow, ns                          0.456            0.368
+Register clock pin slew, typical, ps            129              145
+Hold buffers                                    734              593
+Design area with macros, um2                    1,558,923        1,530,649
+=============================================== ================ ================
