@@ -217,3 +217,16 @@ hold and routing is not known. The hold check used the flow's own extraction
 with its 12% capacitance spread, not sign-off's, and took each buffer's delay
 from the rising edge. The scan enable chains are not timed in any mode, and
 their delay was not measured.
+
+8. Changes that followed
+========================
+
+The two flow mistakes were corrected in commit 32fdd34. The tree stage names
+``sg13g2_buf_8`` for the trunk and ``sg13g2_buf_4`` for the leaves, and hold
+is no longer repaired before the tree (clock_tree_size.rst). In the final
+database of run S5, built from a clean checkout of that commit, the tree
+buffers hold 84,386 um2 against 110,815 um2 in S4, the hold buffers number
+593 against 734, and the design area with macros is 1,530,649 um2 against
+1,558,923 um2. The leaf setting reached only the ungated registers' clusters,
+so most of the leaf saving estimated above is still open. The tie cells were
+left as they are.
