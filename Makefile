@@ -450,6 +450,15 @@ flow-check-selftest: $(BUILD)/4_scan.odb
 	@$(call check_design,4_scan.odb,$(CHECKS)/sdc/moura_pse.shift.sdc) > $(CHECKS)/untimed.shift.log 2>&1 || true
 	@$(call expect_fail,$(call untimed,$(CHECKS)/sdc/moura_pse.func.sdc,$(CHECKS)/sdc/moura_pse.shift.sdc),unconstrained,src_ready)
 
+# Window against its head_ready mutant as a full proof. The selftest holds
+# head_ready at 1, which must fail the same proof at an output.
+.PHONY: proofs proofs-selftest
+proofs:
+	bash formal/head_ready/prove.sh lost PASS
+
+proofs-selftest:
+	bash formal/head_ready/prove.sh stuck FAIL
+
 clean-flow:
 	rm -rf $(BUILD)
 
