@@ -227,7 +227,8 @@ route: $(BUILD)/8_route.odb
 # ----------------------------------------------------------------------------
 # Timing repair on the routed and extracted database, a route of the nets
 # that it touched, and the final stages again from its result.
-ECO_SETTINGS = $(REPAIR_SETTINGS) CTS_HOLD_MARGIN $(ROUTE_SETTINGS) RCX_RULES DONT_USE_CELLS
+ECO_SETTINGS = $(REPAIR_SETTINGS) ECO_MACRO_SLEW_NS CTS_HOLD_MARGIN $(ROUTE_SETTINGS) RCX_RULES \
+               DONT_USE_CELLS
 
 $(STAMPS)/8_eco: $(STAMPS)/8_route FORCE
 	@$(call stamp,$< flow/eco.tcl flow/extract.tcl,$(ECO_SETTINGS))

@@ -142,6 +142,9 @@ export GRT_SETUP_MARGIN      = 0.05
 # extracted database.
 export GRT_SLEW_MARGIN       = 40
 export GRT_CAP_MARGIN        = 40
+# The SRAM inputs' slew limit of 0.595 ns at the slow corner, less the 20%
+# slew margin, for the ECO's last check of the nets that it buffered.
+export ECO_MACRO_SLEW_NS     = 0.476
 export ANTENNA_CELL          = sg13g2_antennanp
 export ANTENNA_MARGIN        = 20
 

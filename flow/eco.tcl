@@ -34,29 +34,51 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -allow_setup_violations
 
-# A pin that is still over its slew limit sits at the far end of a long wire
-# behind a small buffer, which the electrical repair leaves alone once the
-# driver's own slew is within limit. Its driver is taken one size up.
-sta::redirect_string_begin
-report_check_types -max_slew -violators -no_line_splits
-set slew_report [sta::redirect_string_end]
-foreach line [split $slew_report \n] {
-  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
-    continue
+# Slew and load limits are met by taking drivers up in size, never by new
+# buffers. A net that a buffer splits has no extracted parasitics until it
+# is routed, so the electrical repair sized such buffers on no wire at all.
+# One of them, a sg13g2_buf_1 on a bank address pin, came out at 0.629 ns in
+# sign-off against the pin's 0.595 ns.
+proc upsize_drivers {check macro_pins_only} {
+  sta::redirect_string_begin
+  report_check_types $check -violators -no_line_splits
+  set report [sta::redirect_string_end]
+  set upsized 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name value]} {
+      continue
+    }
+    set pin [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {$macro_pins_only && ![[[$pin getInst] getMaster] isBlock]} {
+      continue
+    }
+    set driver [[$pin getNet] getFirstDriverInst]
+    if {$driver eq "NULL" || ![regexp {^(.*_)(\d+)$} [[$driver getMaster] getName] -> base size]} {
+      continue
+    }
+    foreach larger {2 4 8 16} {
+      if {$larger > $size && [[ord::get_db] findMaster $base$larger] ne "NULL"} {
+        replace_cell [$driver getName] $base$larger
+        puts "eco $check at $pin_name, $value: [$driver getName] to $base$larger"
+        incr upsized
+        break
+      }
+    }
   }
-  set driver [[[sta::sta_to_db_pin [get_pins $pin_name]] getNet] getFirstDriverInst]
-  if {$driver eq "NULL" || ![regexp {^(sg13g2_buf_)(\d+)$} [[$driver getMaster] getName] -> base size]} {
-    continue
-  }
-  set larger [dict get {1 2 2 4 4 8 8 16 16 16} $size]
-  if {$larger != $size} {
-    replace_cell [$driver getName] $base$larger
-    puts "eco slew at $pin_name: [$driver getName] to $base$larger"
-  }
+  return $upsized
+}
+
+for {set round 1} {$round <= 3 && [upsize_drivers -max_slew 0] + [upsize_drivers -max_capacitance 0]} {incr round} {
+}
+
+# Macro pins are held to their limit less the slew margin, which a
+# design-wide limit gives them, and pins of other cells are left out of
+# that round.
+set_max_transition $::env(ECO_MACRO_SLEW_NS) [current_design]
+for {set round 1} {$round <= 3 && [upsize_drivers -max_slew 1]} {incr round} {
 }
 
 # Cells that are unchanged stay where they are while the new and resized
