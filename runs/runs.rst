@@ -36,6 +36,9 @@ T2    f411d53    6       clock tree,  +0.096   0.000     +0.046  -         -    
                          unbalanced
 E1    32fdd34    6       global       -0.026   -0.026    +0.050  0         -         35,667   600,889   3,292.80 x 733.32
                          route
+S5    32fdd34    6       GDS, ECO     +0.086   0.000     +0.043  0         0         35,667   600,889   3,292.80 x 733.32
+S5e   8ae4fff    6       GDS, ECO     +0.094   0.000     +0.040  0         0         35,667   600,889   3,292.80 x 733.32
+                         on S5
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -51,7 +54,10 @@ and without the tree builder's latency balancing of gated branches
 propagated clocks. S4 is the first whole run that ended SIGNOFF PASS
 (signoff_s4.rst). E1 stops at global route with the smaller clock buffers and
 without hold repair before the tree (clock_tree_size.rst), and its slack uses
-global-route estimates.
+global-route estimates. S5 failed sign-off on one bank address pin's slew,
+and S5e repeated its ECO and final stages with the ECO's new driver sizing
+(eco_driver_sizing.rst). Their slack is the final stage's, on its extracted
+parasitics.
 
 2. Worst paths by group
 =======================
