@@ -384,6 +384,26 @@ def case_overlap(lanes):
     return records, source, mesh, lanes, 0
 
 
+def case_multistrip(lanes):
+    rng = random.Random(114)
+    widths = (512, 512, 256, 512)
+    out_rows, src_rows = 16, 20
+    records, source, mesh = [], [], []
+
+    # Four strips at the workload's scale of 1:1 or below, back to back
+    def point(i, j):
+        return 20 - (5 * i) // 2 - 3 * (j % 2), -12 + i + 2 * j
+
+    for index, src_width in enumerate(widths):
+        out_width = fit_width(src_width, lanes)
+        pitch = fit_pitch(3, out_width, lanes)
+        area = area_fields(out_rows, x0=0.75, y0=0.55 + 0.1 * index, dxdx=1.0, dxdy=0.002, dydx=0.00116, dydy=0.99)
+        records.append(strip_record(src_width, src_rows, out_width, out_rows, pitch, lanes, area))
+        source += source_beats(rng, src_width, src_rows, slope_y=3 + index)
+        mesh += mesh_entries(pitch, out_rows, point)
+    return records, source, mesh, lanes, 0
+
+
 def case_lanes_warp(lanes, seed):
     rng = random.Random(seed)
     out_width = 96 if lanes == 6 else 112
@@ -437,6 +457,7 @@ CASES = {
     "sequence": case_sequence,
     "rightedge": case_rightedge,
     "overlap": case_overlap,
+    "multistrip": case_multistrip,
 }
 
 # Fixed LANES, whatever the design's value
@@ -512,15 +533,17 @@ def check_properties(name, records, result, expected_status):
                 problems.append(f"strip {strip.index}: source rows beyond the writer limit at the end")
 
     # Throughput cases run at a local scale of at most 1:1
-    if name in ("workload", "magnify"):
+    if name in ("workload", "magnify", "multistrip"):
         largest = max(group.step for group in result.groups)
         if largest > lanes * ONE:
             problems.append(f"group step {largest / ONE:.4f} pixels is above {lanes}, the 1:1 scale")
         if min(strip.out_width for strip in strips) < 64:
             problems.append("output rows below 64 pixels")
         counts = row_start_counts(result)
-        needed = ("row_start_crossings", "mid_row_crossings", "same_pair_row_starts",
-                  "crossed_pair_row_starts") if name == "workload" else ("same_pair_row_starts",)
+        needed = {"workload": ("row_start_crossings", "mid_row_crossings", "same_pair_row_starts",
+                               "crossed_pair_row_starts"),
+                  "magnify": ("same_pair_row_starts",),
+                  "multistrip": ()}[name]
         for key in needed:
             if not counts[key]:
                 problems.append(f"no {key.replace('_', ' ')}")
@@ -606,6 +629,8 @@ def check_properties(name, records, result, expected_status):
                 for previous, group in zip(groups, groups[1:])),
         }
         problems += [f"no {label}" for label, present in checks.items() if not present]
+    if name == "multistrip" and len(strips) != 4:
+        problems.append(f"{len(strips)} strips, four intended")
     if name == "overlap":
         reaching = [0, 0]
         for left, right in zip(result.groups, result.groups[1:]):

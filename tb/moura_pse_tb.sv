@@ -309,6 +309,9 @@ module moura_pse_tb;
   longint out_cycles    [$];
   int     out_started   [$];
   int     out_crossings [$];
+  int     out_strips    [$];
+  longint source_first_cycle = -1;
+  int     source_measured    = 0;
 
   function automatic void queue_inputs();
     for (int i = 0; i < case_source_beats; i++) begin
@@ -406,6 +409,7 @@ module moura_pse_tb;
         out_cycles.push_back(clk_cycle + 1);
         out_started.push_back(int'(entry.started));
         out_crossings.push_back(int'(entry.crossings));
+        out_strips.push_back(int'(entry.strip));
       end
     end
   endtask
@@ -447,6 +451,14 @@ module moura_pse_tb;
   // later, so every transfer is known before the rising edge that makes it.
   always @(negedge clk) begin
     if (source_fire) begin
+      // The writer takes two beats before it holds its strip record, so
+      // the third marks the start of the strip's writing
+      if (measuring && source_measured < 3) begin
+        source_measured++;
+        if (source_measured == 3) begin
+          source_first_cycle = clk_cycle;
+        end
+      end
       if (source_queue.size() > 0 && !random_inputs) begin
         void'(source_queue.pop_front());
       end
@@ -920,6 +932,9 @@ module moura_pse_tb;
     out_cycles.delete();
     out_started.delete();
     out_crossings.delete();
+    out_strips.delete();
+    source_first_cycle = -1;
+    source_measured    = 0;
     send_records(0, case_records - 1, name);
     wait_outputs(name);
     measuring = 1'b0;
@@ -954,6 +969,48 @@ module moura_pse_tb;
     end
     if (beats != case_out_beats) begin
       report_error($sformatf("%s: %0d output beats timed, %0d expected", name, beats, case_out_beats));
+    end
+  endtask
+
+  // Throughput across back-to-back strips. The stall before the first beat
+  // of each later strip, beyond the allowance, is what its strip-start wait
+  // costs. The first strip waits before the first output beat, so its wait
+  // is reported on its own, from the third source beat.
+  task automatic measure_strips(input string name);
+    longint groups;
+    longint cycles;
+    longint excess;
+    longint stall;
+    longint start_stalls;
+    longint first_wait;
+    int     strips;
+    measure_stalls(name, groups, cycles, excess);
+    start_stalls = 0;
+    strips       = out_strips.size() > 0 ? 1 : 0;
+    for (int i = 1; i < out_strips.size(); i++) begin
+      if (out_strips[i] != out_strips[i-1]) begin
+        stall = out_cycles[i] - out_cycles[i-1] - out_started[i];
+        $display("INFO %s: strip %0d starts after %0d stall cycles, %0d crossings before its first beat",
+                 name, out_strips[i], stall, out_crossings[i]);
+        stall -= STALL_ALLOWANCE * out_crossings[i];
+        start_stalls += stall > 0 ? stall : 0;
+        strips++;
+      end
+    end
+    first_wait = out_cycles.size() > 0 && source_first_cycle >= 0 ? out_cycles[0] - source_first_cycle : -1;
+    $display("FIGURE %s_groups %0d", name, groups);
+    $display("FIGURE %s_cycles %0d", name, cycles);
+    $display("FIGURE %s_strips %0d", name, strips);
+    $display("FIGURE %s_strip_start_stalls %0d", name, start_stalls);
+    $display("FIGURE %s_other_excess_stalls %0d", name, excess - start_stalls);
+    $display("FIGURE %s_first_strip_wait %0d", name, first_wait);
+    if (cycles > 0 && strips > 0) begin
+      $display("FIGURE %s_groups_per_cycle %0.4f", name, real'(groups) / real'(cycles));
+      $display("INFO %s: %0d groups in %0d cycles over %0d strips, %0.4f groups per cycle, (groups + 5 * crossings) / cycles = %0.4f",
+               name, groups, cycles, strips, real'(groups) / real'(cycles),
+               real'(groups + STALL_ALLOWANCE * case_crossings) / real'(cycles));
+      $display("INFO %s: strip starts cost %0d cycles beyond the allowance, %0.1f per later strip; first output beat %0d cycles after the third source beat",
+               name, start_stalls, strips > 1 ? real'(start_stalls) / real'(strips - 1) : 0.0, first_wait);
     end
   endtask
 
@@ -1028,6 +1085,14 @@ module moura_pse_tb;
     run_case("backtrack", 1'b0);
     sink_stall_percent = 50;
     run_case("overlap", 1'b0);
+  endtask
+
+  task automatic test_stripes();
+    power_on_reset();
+    run_case("stripes", 1'b1);
+    measure_strips("stripes");
+    run_case("multistrip", 1'b1);
+    measure_strips("multistrip");
   endtask
 
   task automatic test_meshwrap();
@@ -1555,7 +1620,7 @@ module moura_pse_tb;
       "downscale":   test_plain("downscale");
       "backtrack":   test_backtrack();
       "stall":       test_stall();
-      "stripes":     test_plain("stripes");
+      "stripes":     test_stripes();
       "meshwrap":    test_meshwrap();
       "areas_edges": test_areas_edges();
       "extent":      test_plain("extent");
