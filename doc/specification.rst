@@ -304,6 +304,15 @@ strip that begins without a lead of the writer, the first strip after a core
 reset included, and the timeout ends it at the last strip, whose rows stop
 coming.
 
+The wait then costs the fill of 16 rows, 16 times ``src_beats`` cycles at one
+beat a cycle plus about 12 cycles of pipeline, which is 1036 cycles for a
+512-pixel strip. With the source stream always ready, the writer fills the
+first rows of the next strip while the reader finishes the current one, so a
+strip that follows another needs no wait. Its first group then follows the
+last group of the strip before it within the five stall cycles of a
+crossing, and the throughput target holds across strips as well as within
+one (section 7.3).
+
 3.5 Lanes and output
 --------------------
 
@@ -621,9 +630,13 @@ Plusargs                     Content
 ``+test=magnify``            Strong vertical magnification, six or more output rows on each pair.
                              Fails on any stall beyond the allowance.
 ``+test=downscale``          Horizontal step 2.0 and vertical step 1.5, source-limited
-``+test=backtrack``          Pair moving down and back up along every output row
+``+test=backtrack``          Pair moving down and back up along every output row, then the
+                             ``overlap`` case under 50% random sink stalls, whose groups start
+                             below the previous group's top beat while the look-ahead runs dry
 ``+test=stall +seed=7``      Random gaps on the source and mesh streams and random sink stalls
-``+test=stripes``            Two strips of different widths, the source running ahead
+``+test=stripes``            Two strips of different widths, the source running ahead, then the
+                             ``multistrip`` case of four strips back to back at a scale of at most
+                             1:1. Prints the throughput figures of both.
 ``+test=meshwrap``           Mesh store wrapping over 256 entries, with gaps on the mesh stream
 ``+test=areas_edges``        Several areas, clamps at every edge, a lane step above 2.0, and
                              records out of sequence, with core resets between the cases
@@ -663,3 +676,34 @@ throughput margin ``(groups + 5 * crossings) / cycles`` of at least 1.0 and no
 excess stall cycle, and it reports ``groups / cycles`` as the measured groups
 per cycle. The bench fails the ``workload`` and ``magnify`` runs by itself when
 a stall exceeds the allowance.
+
+The ``stripes`` run prints the same lines for its two cases, as
+``stripes_*`` and ``multistrip_*``, counted from the first group of the first
+strip, strip starts included. The figures of commit c871b3d are given in the
+following table. The first strip's fill (1036 cycles) comes before the first
+group and is not counted, as section 1.1 states.
+
+============================ ======= ======= =============== ==================
+Case                         Groups  Cycles  Groups a cycle  Throughput margin
+============================ ======= ======= =============== ==================
+``workload``, one strip      4032    4127    0.977           1.034
+``stripes``, two strips      2448    2518    0.972           1.038
+``multistrip``, four strips  4672    4805    0.972           1.041
+============================ ======= ======= =============== ==================
+
+Each later strip of ``multistrip`` started two stall cycles after the last
+group of the strip before it, within the five of a crossing. These two cases
+measure and print only. They do not fail on a throughput miss.
+
+7.4 Proofs
+----------
+
+The window's ``head_ready`` flag has no effect at the outputs in the cycle
+after a reset, because ``settled`` resets to 0 and holds ``issue`` low. The
+mutant check draws this flag without its reset and cannot settle it in its
+time. ``make proofs`` proves the window with that mutation equal to the window
+as written at every output in every cycle, with both copies reset at the
+start and every input free afterwards. The proof runs on abc pdr, so a pass
+is complete and not bounded. The clock gate cell is replaced there by a
+latch model of the project's own. ``make proofs-selftest`` holds the flag at 1
+instead, which must fail the same proof, and does.
