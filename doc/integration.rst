@@ -17,11 +17,12 @@ side. The die is 3,312.96 x 756.00 um, with the core at 10.08 um (x) and
 specification, section 6. Its behaviour at the ports is given in the interface
 specification.
 
-The measured figures in these notes come from the final database of run S4, a
-whole ``make signoff`` build from a clean checkout of commit 125871c, unless a
-figure names another run. The pin and supply figures were read from that
-database by ``make pin-report``, and the insertion delays are those of the
-flow's clock report on its extracted parasitics.
+The measured figures in these notes come from the final database of run S6, a
+whole ``make signoff`` build from a clean checkout of commit 8ae4fff, unless a
+figure names another run. The pin and supply figures were read by
+``make pin-report`` from the database of run S4 and read again, unchanged,
+from that of S6. The insertion delays are those of the flow's clock report on
+the extracted parasitics of S6.
 
 2. Clocks
 =========
@@ -49,12 +50,12 @@ The chip's clock tree should reach its own interface flops near the mean.
 ============ ========== ================ ============== ==============
 Clock        Corner     Least            Mean           Most
 ============ ========== ================ ============== ==============
-``clk``      slow       2.201 ns         2.581 ns       2.888 ns
-``clk``      typical    1.410 ns         1.649 ns       1.845 ns
-``clk``      fast       0.957 ns         1.119 ns       1.256 ns
-``ring_clk`` slow       1.174 ns         1.251 ns       1.326 ns
-``ring_clk`` typical    0.745 ns         0.798 ns       0.844 ns
-``ring_clk`` fast       0.499 ns         0.532 ns       0.568 ns
+``clk``      slow       2.532 ns         2.864 ns       3.171 ns
+``clk``      typical    1.590 ns         1.795 ns       1.982 ns
+``clk``      fast       1.034 ns         1.179 ns       1.306 ns
+``ring_clk`` slow       1.254 ns         1.341 ns       1.421 ns
+``ring_clk`` typical    0.786 ns         0.846 ns       0.896 ns
+``ring_clk`` fast       0.522 ns         0.554 ns       0.588 ns
 ============ ========== ================ ============== ==============
 
 3. Resets
@@ -182,15 +183,19 @@ chip strap of its net near its south end and one near its north end.
 
 The specification's limit of 3% static drop per rail covers the whole path
 from the chip's supply to the cells, so the block and the chip grid share it.
-The block takes 0.2% of the 3% on each rail, the drop that its grid was sized
-for at 100 mW with each TopMetal1 strap fed at its two ends only. The chip grid
-has the remaining 2.8%, up to the block's TopMetal1 straps. The drop that the
-sign-off IR check of run S4 measured on the workload's activity (39.5 mW) was
-0.078% (0.94 mV) on ``VDD`` and 0.069% (0.83 mV) on ``VSS``. That check holds
-every TopMetal1 pin shape at the ideal supply, so its figure leaves out the
-chip grid's own drop and the drop along a TopMetal1 strap between the chip's
-crossings. Sign-off holds the block to the whole 3% on its own, because it
-cannot see the chip grid, so the 0.2% share is not checked by it.
+The block's share consists of two parts. The first is the drop of its own
+grid below the TopMetal1 straps, which the sign-off IR check of run S6
+measured on the workload's activity (35.3 mW) as 0.071% (0.85 mV), with every
+TopMetal1 pin shape held at the ideal supply. The second is the drop along a
+strap between the chip's crossings, which that check leaves out. A strap of
+756 um and 2.2 um at 0.021 ohm a square has 7.2 ohm from end to end. Fed at
+its two ends only, it drops I x 7.2 / 8 ohm at its middle for a current I
+spread along it, which at the workload's power, shared by the 43 ``VDD``
+straps, is 0.68 mA and 0.62 mV, or 0.05%. The block therefore takes 0.5% of
+the 3% on each rail, which covers both parts at up to four times the
+workload's power, and the chip grid has the remaining 2.5% up to the block's
+straps. Sign-off holds the block to the whole 3% on its own, because it
+cannot see the chip grid, so the 0.5% share is not checked by it.
 
 7. Port timing budgets
 ======================
@@ -243,7 +248,7 @@ Scan is full. Every flop is replaced by a mux-D scan flop after synthesis, and
 the chains are stitched after global placement. In shift mode ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 20 MHz. ``scan_en`` also opens
 every clock gate. No chain mixes clocks, so none needs a lockup latch. The
-chains of run S4, as stitched, are given in the following table.
+chains of run S6, as stitched, are given in the following table.
 
 ====== ============ ======= ================ ================
 Chain  Clock        Flops   Input            Output
@@ -334,4 +339,8 @@ The following is not covered by the block's sign-off or by these notes:
 - The IR drop of the chip grid up to the block's TopMetal1 straps is not
   included in the block's figure, nor is the drop along a strap between the
   chip's crossings (section 6).
+- The Liberty views model the functional mode only. ``scan_en`` and
+  ``test_mode`` carry no arcs, and the resets only their setup arcs from the
+  maximum-delay budgets of section 7, with no removal arcs. Shift mode is
+  timed flat from ``moura_pse.v``, the SPEF files and ``moura_pse.shift.sdc``.
 - The fast corner's SRAM timing rests on the macros' -55 C view.

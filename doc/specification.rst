@@ -479,6 +479,25 @@ back into the window registers (section 3.4). The SRAM input hold times are
 larger at the slow corner than at the fast corner, so hold is repaired at both
 corners.
 
+The window-advance loop's timing on the final database of run S6 (commit
+8ae4fff), at the slow corner with its extracted parasitics and propagated
+clocks, is given in the following table. ``scripts/report_window_loop.sh``
+writes it in every ``make signoff``. Cells count the path from the launching
+register's output to the endpoint, and logic cells leave out buffers and
+inverters.
+
+================================= ======== ====== ====== ==========================================
+Loop end                          Slack    Cells  Logic  Worst endpoint
+================================= ======== ====== ====== ==========================================
+Window registers (193)            0.153 ns 20     10     ``g_lane[0].u_lane.window_odd[17]_reg``
+Group records (144)               3.004 ns 12     5      ``u_window.g_record[5].value[14]_reg``
+Issue and staging control (37)    0.413 ns 21     15     ``u_window.g_parity[1].filled[5]_reg``
+Clock gate enables (31)           2.621 ns 13     9      ``u_window.g_record[0]`` gate
+================================= ======== ====== ====== ==========================================
+
+The loop therefore closes at the slow corner with 0.153 ns of slack and a
+depth of 10 logic cells, 20 cells with buffers and inverters.
+
 6. Floorplan
 ============
 

@@ -39,6 +39,8 @@ E1    32fdd34    6       global       -0.026   -0.026    +0.050  0         -    
 S5    32fdd34    6       GDS, ECO     +0.086   0.000     +0.043  0         0         35,667   600,889   3,292.80 x 733.32
 S5e   8ae4fff    6       GDS, ECO     +0.094   0.000     +0.040  0         0         35,667   600,889   3,292.80 x 733.32
                          on S5
+S6    8ae4fff    6       GDS, ECO,    +0.094   0.000     +0.047  0         0         35,667   600,889   3,292.80 x 733.32
+                         signed off
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -58,6 +60,9 @@ global-route estimates. S5 failed sign-off on one bank address pin's slew,
 and S5e repeated its ECO and final stages with the ECO's new driver sizing
 (eco_driver_sizing.rst). Their slack is the final stage's, on its extracted
 parasitics.
+S6 is the whole run of the handed-over layout. It failed only the record,
+whose figures the smaller clock tree had moved, and the record was renewed on
+its build (signoff_s6.rst).
 
 2. Worst paths by group
 =======================
