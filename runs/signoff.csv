@@ -1,21 +1,35 @@
 name,figure,value
 moura_pse,bench_magnify_excess_stalls,0
+moura_pse,bench_multistrip_cycles,4805
+moura_pse,bench_multistrip_first_strip_wait,1036
+moura_pse,bench_multistrip_groups,4672
+moura_pse,bench_multistrip_groups_per_cycle,0.9723
+moura_pse,bench_multistrip_other_excess_stalls,0
+moura_pse,bench_multistrip_strip_start_stalls,0
+moura_pse,bench_multistrip_strips,4
+moura_pse,bench_stripes_cycles,2518
+moura_pse,bench_stripes_first_strip_wait,1036
+moura_pse,bench_stripes_groups,2448
+moura_pse,bench_stripes_groups_per_cycle,0.9722
+moura_pse,bench_stripes_other_excess_stalls,0
+moura_pse,bench_stripes_strip_start_stalls,0
+moura_pse,bench_stripes_strips,2
 moura_pse,bench_workload_crossings,47
 moura_pse,bench_workload_cycles,4127
 moura_pse,bench_workload_excess_stalls,0
 moura_pse,bench_workload_groups,4032
-moura_pse,cell_area_um2,906833
+moura_pse,cell_area_um2,878509
 moura_pse,core_area_um2,2.41468e+06
 moura_pse,die_area_um2,2.5046e+06
 moura_pse,excepted_endpoints,6540
 moura_pse,exceptions,12
 moura_pse,groups_per_cycle,0.976981
-moura_pse,hold_slack_ns,0.044123
+moura_pse,hold_slack_ns,0.046935
 moura_pse,max_delays_ns,58.51
 moura_pse,period_ns,8.51
-moura_pse,power_mw,39.4743
-moura_pse,setup_slack_ns,0.041624
+moura_pse,power_mw,35.2715
+moura_pse,setup_slack_ns,0.094156
 moura_pse,synth_cells,35742
 moura_pse,throughput_margin,1.03392
 moura_pse,timed_endpoints,34304
-moura_pse,wire_length_um,2.38415e+06
+moura_pse,wire_length_um,2.37403e+06
