@@ -62,7 +62,8 @@ and S5e repeated its ECO and final stages with the ECO's new driver sizing
 parasitics.
 S6 is the whole run of the handed-over layout. It failed only the record,
 whose figures the smaller clock tree had moved, and the record was renewed on
-its build (signoff_s6.rst).
+its build (signoff_s6.rst). The release run on S6's build at commit
+c5868e7 ended SIGNOFF PASS with nothing pending (release_1_0.rst).
 
 2. Worst paths by group
 =======================

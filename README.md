@@ -4,61 +4,114 @@ Moura-PSE is the gray-level pixel shift-and-scale engine of a laser direct
 imager's data-path chip, one of four engines, one per exposure head. It
 resamples a source strip through a per-area affine map plus an interpolated
 distortion mesh with six bilinear lanes, and is hardened flat as the level
-`moura_pse` on IHP SG13G2 at 117.5 MHz (8.51 ns): about 36,000 cells, four
-two-port 512x32 line-buffer banks and one single-port 256x32 mesh store.
+`moura_pse` on IHP SG13G2 at 117.5 MHz (8.51 ns): 35,667 logic cells from
+synthesis, four two-port 512x32 line-buffer banks and one single-port 256x32
+mesh store, in a die of 3,312.96 x 756.00 um.
 
-![Routed layout, run S2](runs/moura_pse_final.png)
+![Routed layout, run S6](runs/moura_pse_final.png)
 
-The picture is the routed design of run S2, which S3 rebuilt from a clean checkout: the four banks along the south
-edge around the source channel, the mesh store in the north-west corner.
+The picture is the routed design of run S6: the four banks along the south
+edge around the source channel, the mesh store in the north-west corner, the
+output pins on the north edge.
 
 ## Targets and results
 
-The following table gives each target of the requirements against the
-figure of the latest whole sign-off run, S3 (`make signoff` from a clean
-checkout of commit c20e8a9, on the RTL of commit 6fd5d2d, see
-`runs/signoff_clean.rst`). The block is not signed off: no run has yet ended SIGNOFF PASS. S3 passed
-every check but the recorded row of `runs/signoff.csv`. A second whole run on
-S3's build with `--record` (S3r) wrote that file and failed only on the three
-pending rows that no longer had a miss under them, which are now removed, so
-`signoff/pending` is empty. A whole run with the repository as it stands has
-not been made.
+Run S6, `make signoff` from a clean checkout of commit 8ae4fff with an empty
+build folder at 8 threads, passed every sign-off check and the project's own
+scripts except the record, whose committed figures the smaller clock tree had
+moved (cell area and workload power). The record was renewed with `--record`
+on S6's build, in a run that ended SIGNOFF PASS (S6r), and the release run on
+the same build ended SIGNOFF PASS. The following table gives each target of the
+requirements against the figure of S6 (`runs/signoff_s6.rst`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns met | setup slack +0.042 ns, extracted | S3 |
-| Hold, slow and fast corners | met | +0.044 ns worst | S3 |
-| Ring clock and shift mode | 50 ns | met, setup slack over 25 ns | S3 |
-| Port budgets | source 3.8, output 3.4, mesh 4.6, ring 20 ns | met; port register skew 0.205 ns | S3 |
-| Throughput at scale up to 1:1 | 1 group a cycle plus 5 stalls a crossing | 4032 groups in 4127 cycles, 47 crossings, 0 excess stalls, margin 1.034 | bench `+test=workload` |
-| Groups per cycle on the sustained workload | reported | 0.977 (6-pixel groups) | bench `+test=workload` |
-| Window-advance loop, slow corner | reported | +3.221 ns, 21 cells, 12 without buffers and inverters | `scripts/report_window_loop.sh` on S2 |
-| Bit-exact against the reference model | every beat | twelve bench runs pass on RTL and both netlists | S3 |
-| Outline | 4.5:1 from 52% utilization | 3,292.80 x 733.32 um core, 4.49:1, 51.9% at floorplan | S3 |
-| Cells | estimate 31,000 | 35,667 logic cells at `LANES = 6` | S3 |
-| Static IR drop | 3% per rail | 0.078%, fed from every TopMetal1 strap | S3 |
-| DRC, LVS, antennas, routing | clean | clean | S3 |
-| Slew, capacitance, fanout | within limits | met | S3 |
-| Power on the workload | reported | 39.5 mW | S3 |
+| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.51 ns met | setup slack +0.094 ns, extracted | S6 |
+| Hold, slow and fast corners, 50 ps uncertainty | met | +0.047 ns worst | S6 |
+| Ring clock 20 MHz, shift mode 20 MHz | met | setup slack over 25 ns | S6 |
+| Port budgets | source 3.8, output 3.4, mesh 4.6, ring 20 ns | met; port registers within 0.178 ns of the mean clock arrival | S6 |
+| Throughput at scale up to 1:1 | 1 group a cycle plus 5 stalls a crossing | 4032 groups in 4127 cycles, 47 crossings, 0 excess stalls, margin 1.034 | bench `+test=workload`, S6 |
+| Groups per cycle on the sustained workload | reported | 0.977 (6-pixel groups) | bench `+test=workload`, S6 |
+| Groups per cycle across strips | (same target) | 0.972 over four strips, margin 1.041 | bench `+test=stripes`, S6r |
+| Window-advance loop, slow corner | reported | +0.153 ns, 20 cells, 10 without buffers and inverters | `scripts/report_window_loop.sh` in S6 |
+| Bit-exact against the reference model | every beat | twelve bench runs pass on RTL and both netlists | S6 |
+| Outline | 4.5:1 from 52% utilization, fixed at RTL freeze | 3,292.80 x 733.32 um core (4.49:1), 2,504,598 um2 die | S6 |
+| Cells | estimate 31,000 | 35,667 logic cells at `LANES = 6` | S6 |
+| Static IR drop | 3% per rail | 0.071%, straps fed as ideal supplies | S6 |
+| DRC, LVS, antennas, routing | clean, no waiver | clean | S6 |
+| Slew, capacitance, fanout | within limits | met; register clock pin slew 146 ps at typical | S6 |
+| Power on the workload | reported | 35.3 mW, of which clock 13.3 mW | S6 |
 
-The design is flat, so there is no hierarchy to time flat. RTL freeze was
-declared on the RTL of commit 6fd5d2d, with the outline fixed in
-`flow/outline.json`.
+The two figures that the requirements ask for are these.
+
+- **Window-advance loop.** On the final database of S6, at the slow corner
+  with its extracted parasitics, the loop has +0.153 ns of slack, with 20 cells on its worst path and 10 of them logic cells, buffers and inverters left out. The path runs from the window's `head_ready` flag through the issue decision and the rotation into a lane's window register. The report and its
+  worst path are in `runs/reports/window_loop_S6.txt`, and the loop is
+  described in the specification, section 5.
+- **Groups per cycle.** The sustained workload delivers 0.977 groups per
+  cycle (4032 in 4127 cycles) against a target of one group a cycle plus five
+  stall cycles at each of its 47 crossings, a margin of 1.034. Four strips
+  back to back give 0.972 (margin 1.041), and a strip that follows another
+  starts within the five stall cycles of a crossing (specification,
+  section 7.3).
+
+## Hand-off views
+
+`make views` writes the views from the final database into
+`build/moura_pse/views` and reads them back, failing on a missing port, a pin
+off its edge or layer, a supply pin off the TopMetal1 straps, any shape on
+TopMetal2, a corner mix-up or a constraint name that matches nothing
+(`make views-selftest` shows it failing on twelve damaged copies). The
+integrator receives the GDS, the LEF abstract, Liberty at the slow, typical
+and fast corners, the final netlist with and without supply pins, SPEF at the
+three corners and the `func` and `shift` constraints. The LEF and the three
+Liberty files are also committed under `views/`, from run S6's build, and
+sign-off compares them with every build. The integration notes
+(`doc/integration.rst`) give the pins, the supply straps, the port budgets,
+the clocks and resets, the scan chains and what is not covered.
 
 ## Status
 
 Closed: the specification, interface specification, integration notes and
-review table; the reference model and its cases; the full RTL at `LANES = 6`;
-the self-checking testbench with twelve runs; coverage (99.6% of lines, 99.0%
-of branches) and mutants (30 of 30, and 19 of 20 in control logic); the flow
-from synthesis to GDS, ECO and hand-off views; scan in nine chains, whose shift
-simulation passes; the CI checks of the floorplan and scan targets.
+review table; the reference model and its cases; the RTL at `LANES = 6`; the
+self-checking testbench with twelve runs, coverage (99.6% of lines, 99.0% of
+branches) and mutants (30 of 30, and 19 of 20 in control logic); the proof
+that the one control survivor, the window's `head_ready` without reset,
+changes no output (`make proofs`, abc pdr, with a selftest that must fail);
+the flow from synthesis to GDS with its ECO and hand-off views; scan in nine
+chains, whose shift simulation passes; the project's own sign-off scripts
+(scan shift simulation, four-state check, flow check, clock reports and the
+window-advance loop report), which all passed in S6.
 
-Open: a whole sign-off run that ends SIGNOFF PASS. Of the project's own
-sign-off scripts in S3, the scan shift simulation and the four-state check
-passed, and the flow check crashed on the routed database; after its fix
-(commit 11c99e7) it passes on the final database of S3. The hand-off views are
-written, but nothing checks their content yet.
+Open, and stated where it matters:
+
+- Capture mode is not a timed mode, the scan enable's buffer chains are not
+  timed in any mode, and the SRAM BIST ports are tied off
+  (`doc/integration.rst`, section 10).
+- The IR figure holds every TopMetal1 strap at the ideal supply. The block
+  takes 0.5% of the 3% and leaves 2.5% to the chip grid, a share that
+  sign-off cannot check (`doc/integration.rst`, section 6).
+- Part of the clock tree is still built from `sg13g2_buf_16`, and tie cells
+  are placed one for each load (`runs/area_growth.rst`). Neither is needed
+  for closure, and no run has tried the smaller forms.
+- Mutant 7 (the fetch controller's `last_top`) is caught by the `backtrack`
+  run through its random sink stalls, and a different random sequence can
+  turn its mismatches into a hang, which still counts as caught.
+- The strip-start wait delays the first output of a strip that begins
+  without a lead of the writer by up to 16 row times (1036 cycles for a
+  512-pixel strip).
+
+## Release 1.0
+
+Release 1.0 is commit c5868e7 with the layout of run S6, which `make signoff`
+rebuilds from it. `signoff run signoff/moura_pse.toml --release` on S6's build
+at that commit ended SIGNOFF PASS with nothing pending, 31 checks passed
+(`runs/release_1_0.rst`). That run left out the kit's extra DRC rules, as the
+command does in a release of over 10,000 cells, and they passed on the same
+GDS in S6 and S6r. The hand-off views of the release are the committed LEF
+and Liberty files under `views/` and the GDS, netlists, SPEF and constraints
+that `make views` writes. Later commits change only documents and run
+records.
 
 ## Use
 
@@ -68,13 +121,16 @@ check, and the flow through global placement and scan stitching with the
 floorplan, scan and constraint checks and the early sign-off. `make place`
 builds the placed database in `build/moura_pse`, `make final` the routed one
 and the GDS, `make views` the hand-off views, and `make signoff` rebuilds
-everything and runs the whole sign-off with the project's own scripts (scan
-shift simulation, four-state check, flow check, clock reports).
+everything, ECO included, and runs the whole sign-off with the project's own
+scripts. `make proofs` runs the formal proof of section 7.4 of the
+specification, and `make area-report` and `make pin-report` read the final
+database.
 
 The project needs these installed tools: `signoff` (the sign-off command,
-which judges every check), OpenROAD, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
-`$PDK_ROOT` with the OpenROAD flow platform files in `$FLOW_HOME`.
+which judges every check), OpenROAD, Yosys with `read_slang`, SymbiYosys with
+abc and z3, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the
+IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform files in
+`$FLOW_HOME`.
 
 ## Contents
 
@@ -82,10 +138,12 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 |---|---|
 | `doc/` | Specification, interface specification, integration notes, review table |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | Top-level testbench and the four-state check |
+| `tb/` | Top-level testbench, four-state check, scan shift bench |
+| `formal/` | Proof of the window's `head_ready` mutant |
 | `model/` | Reference model and case generator |
 | `tests/` | Model tests and generated cases |
 | `constraints/` | SDC by mode |
 | `flow/`, `Makefile` | Flow stages and settings |
+| `views/` | Committed LEF and Liberty views |
 | `signoff/` | Sign-off configuration and locked limits |
-| `runs/` | Run table, run records, layout picture |
+| `runs/` | Run table, run records, layout picture, report excerpts |
