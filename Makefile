@@ -6,6 +6,7 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 include flow/config.mk
+include flow/eco1.mk
 
 NUM_THREADS ?= 8
 BUILD       ?= build/$(DESIGN_NAME)
@@ -37,7 +38,8 @@ finish   = mv $@.tmp $@
 
 .PHONY: all ci synth floorplan pdn gpl stitch place ci-flow ci-early flow-check \
         flow-check-selftest clean-flow FORCE cts grt route final views signoff \
-        signoff-checks eco views-selftest
+        signoff-checks signoff-checks-eco1 eco views-selftest eco1 \
+        views-1v0 views-eco1 eco1-except
 all: place
 FORCE:
 
@@ -240,7 +242,7 @@ $(BUILD)/8_eco.odb: $(STAMPS)/8_eco $(BUILD)/8_route.odb
 	@grep -E "^(eco cells|route violations)" $(LOGS)/8_eco.log
 
 eco: $(BUILD)/8_route.odb
-	$(MAKE) --no-print-directory final views FINAL_INPUT=8_eco
+	$(MAKE) --no-print-directory final views-1v0 FINAL_INPUT=8_eco
 
 # ----------------------------------------------------------------------------
 # Filler, final database and GDS
@@ -269,64 +271,172 @@ $(BUILD)/final.gds: $(STAMPS)/9_gds $(BUILD)/final.odb
 final: $(BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
+# ECO 1: scan enable tree
+# ----------------------------------------------------------------------------
+# A scripted stage on release 1.0's final database replaces the scan
+# enable's repeater chains with a buffer tree, places only the new cells and
+# routes only their nets. The final stage of the flow then runs on its
+# result in a build folder of its own.
+ECO1_STAMPS   := $(ECO1_BUILD)/stamps
+ECO1_LOGS     := $(ECO1_BUILD)/logs
+ECO1_REPORTS  := $(ECO1_BUILD)/reports
+ECO1_ENV      := BUILD_DIR=$(ECO1_BUILD) REPORT_DIR=$(ECO1_REPORTS)
+ECO1_SETTINGS  = SCAN_ENABLE SE_TREE_LEVELS SE_ROOT_CELL SE_ROOT_FANOUT SE_ROOT_WIRE_UM SE_ROOT_INSET_UM \
+                 GRT_LAYER_ADJUSTMENTS $(ROUTE_SETTINGS)
+run_eco1       = echo "$(2)"; mkdir -p $(ECO1_LOGS) $(ECO1_REPORTS); \
+                 $(1) > $(ECO1_LOGS)/$(2).log 2>&1 || { tail -n 30 $(ECO1_LOGS)/$(2).log; exit 1; }
+
+$(ECO1_STAMPS)/eco1_tree: $(STAMPS)/9_final FORCE
+	@$(call stamp,$< flow/eco1_scan_enable.py flow/flow_common.py,$(ECO1_SETTINGS))
+
+$(ECO1_BUILD)/eco1_tree.odb: $(ECO1_STAMPS)/eco1_tree $(BUILD)/final.odb
+	@$(call run_eco1,$(ECO1_ENV) $(OPENROAD_PY) flow/eco1_scan_enable.py $(BUILD)/final.odb $@.tmp \
+	  $(ECO1_REPORTS)/eco1_tree.txt,eco1_tree)
+	@$(finish)
+	@cat $(ECO1_REPORTS)/eco1_tree.txt
+
+$(ECO1_STAMPS)/eco1_final: $(ECO1_STAMPS)/eco1_tree FORCE
+	@$(call stamp,$< flow/final.tcl flow/report_timing.tcl flow/clock_report.tcl $(RCX_RULES),FILL_CELLS)
+
+$(ECO1_BUILD)/final.odb: $(ECO1_STAMPS)/eco1_final $(ECO1_BUILD)/eco1_tree.odb
+	@$(call run_eco1,$(ECO1_ENV) FINAL_INPUT=eco1_tree $(OPENROAD) flow/final.tcl,eco1_final)
+	@for corner in slow typ fast; do \
+	  $(call run_eco1,$(ECO1_ENV) CLOCK_CORNER=$$corner CLOCK_INPUT=$@.tmp CLOCK_SDC=$(SDC_FLOW) \
+	    CLOCK_REPORT=$(ECO1_REPORTS)/final_clock_$$corner.txt $(OPENROAD) flow/clock_report.tcl,eco1_clock_$$corner); \
+	done
+	@$(finish)
+	@cat $(ECO1_REPORTS)/final_summary.txt
+
+$(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/final.odb
+	@$(call run_eco1,klayout -zz -r flow/gds.py -rd def_file=$(ECO1_BUILD)/final.def -rd gds_file=$@.tmp,eco1_gds)
+	@$(finish)
+	@grep -E "^gds " $(ECO1_LOGS)/eco1_gds.log
+
+# Pictures of the scan enable nets, coloured by depth, before and after
+eco1_picture = PICTURE_INPUT=$(1) PICTURE_OUTPUT=$(2) \
+               openroad -gui -no_init -threads $(NUM_THREADS) flow/eco1_picture.tcl
+
+$(ECO1_STAMPS)/eco1_picture: $(ECO1_STAMPS)/eco1_final FORCE
+	@$(call stamp,$< flow/eco1_picture.tcl,SCAN_ENABLE)
+
+$(ECO1_REPORTS)/scan_enable_1v0.png: $(ECO1_STAMPS)/eco1_picture $(BUILD)/final.odb
+	@$(call run_eco1,$(call eco1_picture,$(BUILD)/final.odb,$@),eco1_picture_1v0)
+
+$(ECO1_REPORTS)/scan_enable_eco1.png: $(ECO1_STAMPS)/eco1_picture $(ECO1_BUILD)/final.odb
+	@$(call run_eco1,$(call eco1_picture,$(ECO1_BUILD)/final.odb,$@),eco1_picture)
+
+# The frozen check's exceptions are the buffers that the ECO removed. The
+# list is committed with the sign-off configuration, so it is written by
+# hand after a change of the ECO, and the frozen check fails on any
+# difference.
+eco1-except: $(ECO1_BUILD)/eco1_tree.odb
+	python3 scripts/write_frozen_except.py $(ECO1_REPORTS)/eco1_removed.txt signoff/$(DESIGN_NAME)_eco1.except.toml
+
+eco1: $(ECO1_BUILD)/final.gds $(ECO1_REPORTS)/scan_enable_1v0.png $(ECO1_REPORTS)/scan_enable_eco1.png
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 VIEWS      := $(BUILD)/views
-VIEW_SDCS  := $(BUILD)/view_sdc
-view_check  = $(OPENROAD_PY) flow/check_views.py $(1) $(BUILD)/final.odb
+ECO1_VIEWS := $(ECO1_BUILD)/views
 
-# The timing models are written from a copy of the functional constraints
-# without the driving cell, and each corner and mode in a session of its own.
+# Timing models of a release, as mode:library prefix. Release 1.0 models the
+# functional mode only, under the names that it was handed off with.
+VIEW_MODELS      := func:$(DESIGN_NAME)
+ECO1_VIEW_MODELS := func:$(DESIGN_NAME)_func shift:$(DESIGN_NAME)_shift
+
+view_check = $(OPENROAD_PY) flow/check_views.py $(1) $(2)/final.odb $(3)
+view_stamp = $(call stamp,$< flow/views.tcl flow/check_views.py flow/check_views.tcl \
+               constraints/$(DESIGN_NAME).common.sdc $(SDC_FLOW) $(1),FILL_CELLS $(2))
+
+# Arguments: build folder, shift constraints, timing models. The models are
+# written from copies of the constraints without the driving cell, each
+# corner and mode in a session of its own. The copies source the project's
+# helpers, so they are kept outside the views. The shift constraints are the
+# last view written, so they stand for the whole set, and a failed read-back
+# check removes them.
+define write_views
+@rm -rf $(1)/views $(1)/view_sdc
+@mkdir -p $(1)/views $(1)/view_sdc
+@sed '/set_driving_cell/d' constraints/$(DESIGN_NAME).common.sdc > $(1)/view_sdc/$(DESIGN_NAME).common.sdc
+@cp $(SDC_FLOW) $(1)/view_sdc/$(DESIGN_NAME).func.sdc
+@cp $(2) $(1)/view_sdc/$(DESIGN_NAME).shift.sdc
+@cp $(1)/final.gds $(1)/views/$(DESIGN_NAME).gds
+@for corner in slow typ fast; do cp $(1)/final_$$corner.spef $(1)/views/$(DESIGN_NAME)_$$corner.spef; done
+@for model in $(3); do \
+  for corner in slow typ fast; do \
+    $(call run,VIEW_MODE=$${model%%:*} VIEW_CORNER=$$corner VIEW_LIBRARY=$${model#*:}_$$corner \
+      BUILD_DIR=$(1) VIEW_DIR=$(1)/views VIEW_SDC=$(1)/view_sdc/$(DESIGN_NAME).$${model%%:*}.sdc \
+      $(OPENROAD) flow/views.tcl,10_views_$${model%%:*}_$$corner); \
+  done; \
+done
+@for mode in func:$(SDC_FLOW) shift:$(2); do \
+  $(call run,VIEW_MODE=$${mode%%:*} VIEW_CORNER=slow BUILD_DIR=$(1) VIEW_DIR=$(1)/views \
+    VIEW_MODE_SDC=$${mode#*:} $(OPENROAD) flow/views.tcl,10_views_$${mode%%:*}_sdc); \
+done
+@$(call run,$(call view_check,$(1)/views,$(1),$(3)),10_views_check)
+@grep -E "^views check" $(LOGS)/10_views_check.log
+@ls $(1)/views
+endef
+
 $(STAMPS)/10_views: $(STAMPS)/9_final FORCE
-	@$(call stamp,$< flow/views.tcl flow/check_views.py flow/check_views.tcl $(SDC_FILES),FILL_CELLS)
+	@$(call view_stamp,$(SDC_SHIFT),VIEW_MODELS)
 
-# The shift constraints are the last view written, so they stand for the
-# whole set, and a failed read-back check removes them. The copy of the
-# constraints that the models are written from sources the project's own
-# helpers, so it is kept outside the views.
-$(VIEWS)/$(notdir $(SDC_SHIFT)): $(STAMPS)/10_views $(BUILD)/final.odb $(BUILD)/final.gds
-	@rm -rf $(VIEWS) $(VIEW_SDCS)
-	@mkdir -p $(VIEWS) $(VIEW_SDCS)
-	@sed '/set_driving_cell/d' constraints/$(DESIGN_NAME).common.sdc > $(VIEW_SDCS)/$(DESIGN_NAME).common.sdc
-	@cp $(SDC_FLOW) $(VIEW_SDCS)/
-	@cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN_NAME).gds
-	@for corner in slow typ fast; do \
-	  $(call run,VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEW_SDCS)/$(notdir $(SDC_FLOW)) \
-	    $(OPENROAD) flow/views.tcl,10_views_$$corner); \
-	done
-	@for sdc in $(SDC_FLOW) $(SDC_SHIFT); do \
-	  $(call run,VIEW_CORNER=slow VIEW_DIR=$(VIEWS) VIEW_MODE_SDC=$$sdc $(OPENROAD) flow/views.tcl,10_views_$$(basename $$sdc)); \
-	done
-	@$(call run,$(call view_check,$(VIEWS)),10_views_check)
-	@grep -E "^views check" $(LOGS)/10_views_check.log
-	@ls $(VIEWS)
+$(VIEWS)/$(DESIGN_NAME).shift.sdc: $(STAMPS)/10_views $(BUILD)/final.odb $(BUILD)/final.gds
+	$(call write_views,$(BUILD),$(SDC_SHIFT),$(VIEW_MODELS))
 
-views: $(VIEWS)/$(notdir $(SDC_SHIFT))
+$(ECO1_BUILD)/stamps/10_views: $(ECO1_BUILD)/stamps/eco1_final FORCE
+	@$(call view_stamp,$(SDC_ECO1_SHIFT),ECO1_VIEW_MODELS)
+
+$(ECO1_VIEWS)/$(DESIGN_NAME).shift.sdc: private LOGS := $(ECO1_BUILD)/logs
+$(ECO1_VIEWS)/$(DESIGN_NAME).shift.sdc: $(ECO1_BUILD)/stamps/10_views $(ECO1_BUILD)/final.odb \
+                                        $(ECO1_BUILD)/final.gds
+	$(call write_views,$(ECO1_BUILD),$(SDC_ECO1_SHIFT),$(ECO1_VIEW_MODELS))
+
+# Release 1.1 is the ECO's database, so make views also builds the ECO.
+views-1v0: $(VIEWS)/$(DESIGN_NAME).shift.sdc
+views-eco1: $(ECO1_VIEWS)/$(DESIGN_NAME).shift.sdc
+views: views-1v0 views-eco1
 
 # Each damaged copy of the views must fail the read-back check with the
 # expected message, and the intact copy must pass. The test reads the views
-# as they stand, so it never starts a layout build.
-VIEW_COPIES := $(CHECKS)/views
+# as they stand, so it never starts a layout build. Release 1.1's views are
+# tested with SELFTEST_BUILD=$(ECO1_BUILD).
+SELFTEST_BUILD  ?= $(BUILD)
+SELFTEST_MODELS := $(if $(filter $(ECO1_BUILD),$(SELFTEST_BUILD)),$(ECO1_VIEW_MODELS),$(VIEW_MODELS))
+damaged_views    = $(call view_check,$(CHECKS)/views/$(1),$(SELFTEST_BUILD),$(SELFTEST_MODELS))
 
+views-selftest: CHECKS := $(SELFTEST_BUILD)/checks
 views-selftest:
-	@test -f $(VIEWS)/$(notdir $(SDC_SHIFT)) || { echo "[ERROR FLOW] no checked views in $(VIEWS)"; exit 1; }
-	@rm -rf $(VIEW_COPIES)
-	@python3 flow/check_views_damage.py $(VIEWS) $(VIEW_COPIES) $(DESIGN_NAME)
-	@$(call view_check,$(VIEW_COPIES)/intact) > $(CHECKS)/views_intact.log 2>&1 \
+	@test -f $(SELFTEST_BUILD)/views/$(DESIGN_NAME).shift.sdc \
+	  || { echo "[ERROR FLOW] no checked views in $(SELFTEST_BUILD)/views"; exit 1; }
+	@rm -rf $(CHECKS)/views
+	@python3 flow/check_views_damage.py $(SELFTEST_BUILD)/views $(CHECKS)/views $(DESIGN_NAME) $(SELFTEST_MODELS)
+	@$(call damaged_views,intact) > $(CHECKS)/views_intact.log 2>&1 \
 	  || { tail -n 30 $(CHECKS)/views_intact.log; exit 1; }
 	@echo "selftest views_intact: passes"
-	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/lef_pin_dropped),views_lef_pin_dropped,$(DESIGN_NAME).lef: out_valid missing)
-	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/lef_pin_wrong_edge),views_lef_pin_wrong_edge,FAIL  lef pin edges)
-	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/lef_pin_wrong_layer),views_lef_pin_wrong_layer,FAIL  lef pin layers)
-	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/lef_top_obstruction),views_lef_top_obstruction,obstruction on TopMetal2)
-	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/lef_supply_off_strap),views_lef_supply_off_strap,FAIL  lef supply pins)
-	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/liberty_port_dropped),views_liberty_port_dropped,FAIL  liberty ports)
-	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/liberty_slow_as_fast),views_liberty_slow_as_fast,FAIL  liberty corners)
-	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/liberty_cell_area),views_liberty_cell_area,FAIL  liberty area)
-	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/liberty_supply_as_pin),views_liberty_supply_as_pin,FAIL  liberty supplies)
-	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/sdc_unknown_pin),views_sdc_unknown_pin,FAIL  sdc names)
-	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/sdc_sourced_helper),views_sdc_sourced_helper,FAIL  sdc text)
-	@$(call expect_fail,$(call view_check,$(VIEW_COPIES)/spef_missing),views_spef_missing,FAIL  files)
+	@$(call expect_fail,$(call damaged_views,gds_truncated),views_gds_truncated,FAIL  gds)
+	@$(call expect_fail,$(call damaged_views,netlist_without_supplies),views_netlist_without_supplies,FAIL  netlists)
+	@$(call expect_fail,$(call damaged_views,lef_pin_dropped),views_lef_pin_dropped,$(DESIGN_NAME).lef: out_valid missing)
+	@$(call expect_fail,$(call damaged_views,lef_size_wrong),views_lef_size_wrong,FAIL  lef parse)
+	@$(call expect_fail,$(call damaged_views,lef_pin_wrong_edge),views_lef_pin_wrong_edge,FAIL  lef pin edges)
+	@$(call expect_fail,$(call damaged_views,lef_pin_wrong_layer),views_lef_pin_wrong_layer,FAIL  lef pin layers)
+	@$(call expect_fail,$(call damaged_views,lef_top_obstruction),views_lef_top_obstruction,obstruction on TopMetal2)
+	@$(call expect_fail,$(call damaged_views,lef_supply_off_strap),views_lef_supply_off_strap,FAIL  lef supply pins)
+	@$(call expect_fail,$(call damaged_views,liberty_port_dropped),views_liberty_port_dropped,FAIL  liberty ports)
+	@$(call expect_fail,$(call damaged_views,liberty_slow_as_fast),views_liberty_slow_as_fast,FAIL  liberty corners)
+	@$(call expect_fail,$(call damaged_views,liberty_cell_area),views_liberty_cell_area,FAIL  liberty area)
+	@$(call expect_fail,$(call damaged_views,liberty_supply_as_pin),views_liberty_supply_as_pin,FAIL  liberty supplies)
+	@$(call expect_fail,$(call damaged_views,sdc_unknown_pin),views_sdc_unknown_pin,FAIL  sdc names)
+	@$(call expect_fail,$(call damaged_views,sdc_sourced_helper),views_sdc_sourced_helper,FAIL  sdc text)
+	@$(call expect_fail,$(call damaged_views,sdc_ends_session),views_sdc_ends_session,FAIL  timer)
+	@$(call expect_fail,$(call damaged_views,spef_missing),views_spef_missing,FAIL  files)
+ifneq ($(filter shift:%,$(SELFTEST_MODELS)),)
+	@$(call expect_fail,$(call damaged_views,liberty_shift_from_func),views_liberty_shift_from_func,FAIL  liberty scan arcs)
+	@$(call expect_fail,$(call damaged_views,liberty_shift_slow_as_fast),views_liberty_shift_slow_as_fast,FAIL  liberty corners)
+	@$(call expect_fail,$(call damaged_views,liberty_shift_missing),views_liberty_shift_missing,FAIL  files)
+	@$(call expect_fail,$(call damaged_views,sdc_shift_unknown_port),views_sdc_shift_unknown_port,FAIL  sdc names)
+endif
 
 # ----------------------------------------------------------------------------
 # Reports on the final database
@@ -351,46 +461,75 @@ pin-report:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Sign-off reads the default build folder, so the whole flow is rebuilt there
-# from synthesis on, ECO included. Every check runs, and the target fails
-# after the last one if any of them failed.
-SIGNOFF_OUT := build/signoff/$(DESIGN_NAME)
-SIGNOFF_LOG := $(LOGS)/signoff
+# Sign-off reads the default build folders, so the whole flow is rebuilt
+# there from synthesis on, the ECOs included. Release 1.0 is signed off
+# first, then ECO 1 is run on its final database and signed off in turn.
+# Every check runs, and the target fails after the last one if any of them
+# failed.
+SIGNOFF_OUT      := build/signoff/$(DESIGN_NAME)
+SIGNOFF_LOG      := $(LOGS)/signoff
+ECO1_SIGNOFF_OUT := build/signoff/$(DESIGN_NAME)-eco1
+ECO1_SIGNOFF_LOG := $(ECO1_LOGS)/signoff
 
 signoff:
 	@test "$(BUILD)" = build/$(DESIGN_NAME) || { echo "[ERROR FLOW] sign-off reads build/$(DESIGN_NAME)"; exit 1; }
-	rm -rf $(BUILD)
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory signoff-checks
-
-# The checks alone, on the database that the build folder holds
-signoff-checks:
-	@test "$(BUILD)" = build/$(DESIGN_NAME) || { echo "[ERROR FLOW] sign-off reads build/$(DESIGN_NAME)"; exit 1; }
-	@mkdir -p $(SIGNOFF_LOG)
+	rm -rf $(BUILD) $(ECO1_BUILD)
 	@failed=""; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) \
-	  > $(SIGNOFF_LOG)/signoff.log 2>&1 || failed="$$failed signoff"; \
-	tail -n 3 $(SIGNOFF_LOG)/signoff.log; \
-	bash scripts/scan_shift_sim.sh > $(SIGNOFF_LOG)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
-	tail -n 1 $(SIGNOFF_LOG)/scan_shift.log; \
-	bash tb/run_x_check.sh > $(SIGNOFF_LOG)/x_check.log 2>&1 || failed="$$failed x_check"; \
-	tail -n 1 $(SIGNOFF_LOG)/x_check.log; \
-	$(call flow_check,$(BUILD)/final.odb) > $(SIGNOFF_LOG)/flow_check.log 2>&1 || failed="$$failed flow_check"; \
-	tail -n 1 $(SIGNOFF_LOG)/flow_check.log; \
-	bash scripts/report_window_loop.sh $(BUILD)/final.odb > $(SIGNOFF_LOG)/window_loop.log 2>&1 || failed="$$failed window_loop"; \
-	tail -n 1 $(SIGNOFF_LOG)/window_loop.log; \
-	for mode in $(SDC_FLOW) $(SDC_SHIFT); do \
+	$(MAKE) --no-print-directory eco || failed="$$failed release-1.0-build"; \
+	$(MAKE) --no-print-directory signoff-checks || failed="$$failed release-1.0"; \
+	$(MAKE) --no-print-directory eco1 views-eco1 || failed="$$failed eco1-build"; \
+	$(MAKE) --no-print-directory signoff-checks-eco1 || failed="$$failed eco1"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($$failed )"; exit 1; fi; \
+	echo "make signoff: PASS for release 1.0 and ECO 1"
+
+# Sign-off of one database and the project's own checks of it: a shift
+# simulation through every chain, the floorplan and scan targets, the
+# window-advance loop and the clock reports of both modes. The own checks
+# run as check NAME COMMAND, and a check that is meant to fail as
+# check_fails NAME MESSAGE COMMAND.
+# $(1) configuration, $(2) build folder, $(3) sign-off output, $(4) log
+# folder, $(5) shift constraints, $(6) release, $(7) checks of its own
+define signoff_checks
+	@test "$(BUILD)" = build/$(DESIGN_NAME) || { echo "[ERROR FLOW] sign-off reads build/$(DESIGN_NAME)"; exit 1; }
+	@mkdir -p $(4)
+	@failed=""; \
+	check() { local name=$$1; shift; "$$@" > $(4)/$$name.log 2>&1 || failed="$$failed $$name"; \
+	  tail -n 1 $(4)/$$name.log; }; \
+	check_fails() { local name=$$1 message=$$2; shift 2; \
+	  if "$$@" > $(4)/$$name.log 2>&1; then failed="$$failed $$name"; echo "$$name: passed, but must fail"; \
+	  elif ! grep -q "$$message" $(4)/$$name.log; then failed="$$failed $$name"; echo "$$name: failed without '$$message'"; \
+	  else echo "$$name: fails as expected ($$(tail -n 1 $(4)/$$name.log | cut -c1-120))"; fi; }; \
+	signoff run signoff/$(1).toml -j $(NUM_THREADS) --out $(3) > $(4)/signoff.log 2>&1 || failed="$$failed signoff"; \
+	tail -n 3 $(4)/signoff.log; \
+	check scan_shift bash scripts/scan_shift_sim.sh $(2)/final.odb $(BUILD)/reports/scan_chains.txt; \
+	check flow_check $(call flow_check,$(2)/final.odb); \
+	check window_loop bash scripts/report_window_loop.sh $(2)/final.odb; \
+	$(7) \
+	for mode in $(SDC_FLOW) $(5); do \
 	  for corner in slow typ fast; do \
 	    tag=$$(basename $$mode .sdc | sed 's/.*\.//')_$$corner; \
-	    CLOCK_CORNER=$$corner CLOCK_INPUT=$(BUILD)/final.odb CLOCK_SDC=$$mode \
-	      CLOCK_SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef CLOCK_REPORT=$(SIGNOFF_LOG)/clock_$$tag.txt \
-	      $(OPENROAD) flow/clock_report.tcl > $(SIGNOFF_LOG)/clock_$$tag.log 2>&1 || failed="$$failed clock_$$tag"; \
-	    cat $(SIGNOFF_LOG)/clock_$$tag.txt; \
+	    CLOCK_CORNER=$$corner CLOCK_INPUT=$(2)/final.odb CLOCK_SDC=$$mode \
+	      CLOCK_SPEF=$(2)/final_$$corner.spef CLOCK_REPORT=$(4)/clock_$$tag.txt \
+	      $(OPENROAD) flow/clock_report.tcl > $(4)/clock_$$tag.log 2>&1 || failed="$$failed clock_$$tag"; \
+	    cat $(4)/clock_$$tag.txt; \
 	  done; \
 	done; \
-	python3 scripts/record_run.py $(SIGNOFF_OUT)/report.json $(BUILD) runs/signoff_runs.csv; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($$failed )"; exit 1; fi; \
-	echo "make signoff: PASS"
+	python3 scripts/record_run.py $(3)/report.json $(2) runs/signoff_runs.csv $(6); \
+	if [ -n "$$failed" ]; then echo "make signoff-checks $(6): FAIL ($$failed )"; exit 1; fi; \
+	echo "make signoff-checks $(6): PASS"
+endef
+
+# The checks alone, on the databases that the build folders hold. The four-
+# state check reads the RTL, so it runs with release 1.0 only. The scan
+# enable report must pass on the ECO's database and fail on release 1.0's.
+signoff-checks:
+	$(call signoff_checks,$(DESIGN_NAME),$(BUILD),$(SIGNOFF_OUT),$(SIGNOFF_LOG),$(SDC_SHIFT),1.0,\
+	  check x_check bash tb/run_x_check.sh;)
+
+signoff-checks-eco1:
+	$(call signoff_checks,$(DESIGN_NAME)_eco1,$(ECO1_BUILD),$(ECO1_SIGNOFF_OUT),$(ECO1_SIGNOFF_LOG),$(SDC_ECO1_SHIFT),eco1,\
+	  check scan_enable bash scripts/report_scan_enable.sh $(ECO1_BUILD)/final.odb; \
+	  check_fails scan_enable_1v0 "FAIL .insertion" bash scripts/report_scan_enable.sh $(BUILD)/final.odb;)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -12,10 +12,16 @@ import odb
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from flow_common import env, env_float, parse_pin_list
 
+if len(sys.argv) < 4:
+    sys.exit("usage: check_views.py VIEWS FINAL_ODB MODE:LIBRARY_PREFIX...")
 views, final_db = sys.argv[1], sys.argv[2]
 name = env("DESIGN_NAME")
 corners = ("slow", "typ", "fast")
 modes = ("func", "shift")
+
+# Timing models by mode and corner, named by their library
+models = [model.split(":", 1) for model in sys.argv[3:]]
+libraries = {(mode, corner): f"{prefix}_{corner}" for mode, prefix in models for corner in corners}
 
 results = {}
 
@@ -50,7 +56,8 @@ def inside(inner, outer):
 # Files
 # ----------------------------------------------------------------------------
 expected = {f"{name}.gds", f"{name}.lef", f"{name}.v", f"{name}.pwr.v"}
-expected |= {f"{name}_{corner}.{kind}" for corner in corners for kind in ("lib", "spef")}
+expected |= {f"{name}_{corner}.spef" for corner in corners}
+expected |= {f"{library}.lib" for library in libraries.values()}
 expected |= {f"{name}.{mode}.sdc" for mode in modes}
 present = set(os.listdir(views)) if os.path.isdir(views) else set()
 for file in sorted(expected):
@@ -63,38 +70,58 @@ for file in sorted(present - expected):
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
+# Every record is walked, so that a stream cut short or corrupted inside
+# fails even where its first structures are intact.
 gds = os.path.join(views, f"{name}.gds")
 if os.path.isfile(gds):
     with open(gds, "rb") as handle:
         stream = handle.read()
     check(stream[2:4] == b"\x00\x02", "gds", "stream starts with a HEADER record")
-    structure = name.encode() + (b"\x00" if len(name) % 2 else b"")
-    check(b"\x06\x06" + structure in stream, "gds", f"structure {name} present")
+    position = 0
+    structures = set()
+    kind = None
+    while position + 4 <= len(stream) and kind != b"\x04\x00":
+        length = int.from_bytes(stream[position:position + 2], "big")
+        kind = stream[position + 2:position + 4]
+        if length < 4 or length % 2 or position + length > len(stream):
+            break
+        if kind == b"\x06\x06":
+            structures.add(stream[position + 4:position + length].rstrip(b"\x00").decode(errors="replace"))
+        position += length
+    ended = kind == b"\x04\x00" and not stream[position:].strip(b"\x00")
+    check(ended, "gds", f"records well formed up to ENDLIB, {position} of {len(stream)} bytes read")
+    check(name in structures, "gds", f"structure {name} among {len(structures)} structures")
 else:
     check(False, "gds", f"{name}.gds missing")
 
 # ----------------------------------------------------------------------------
 # Netlists, parasitics, constraints and timing models in the timer
 # ----------------------------------------------------------------------------
-# The timer reads the views once, with the kit's slow libraries for the
-# netlist's cells. Its messages are sorted by the section they belong to.
-sta = subprocess.run(["sta", "-no_init", "-no_splash", "-exit",
-                      os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_views.tcl")],
-                     env=dict(os.environ, VIEW_DIR=views), capture_output=True, text=True, timeout=1200)
+# The timer reads the views with the kit's slow libraries for the netlist's
+# cells, in one session for each mode's timing models. Its messages are
+# sorted by the section they belong to.
 sections = {}
 records = []
-section = "start"
-for line in (sta.stdout + sta.stderr).splitlines():
-    if line.startswith("view "):
-        records.append(line.split()[1:])
-    elif line.startswith("section "):
-        section = line[len("section "):]
-        sections.setdefault(section, [])
-    elif line.strip():
-        sections.setdefault(section, []).append(line.strip())
-finished = ["done"] in records
-check(sta.returncode == 0 and finished, "timer", f"sta ended with code {sta.returncode}"
-      + ("" if finished else " before reading every view"))
+for session, (mode, _) in enumerate(models):
+    sta = subprocess.run(["sta", "-no_init", "-no_splash", "-exit",
+                          os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_views.tcl")],
+                         env=dict(os.environ, VIEW_DIR=views, VIEW_DESIGN="1" if session == 0 else "0",
+                                  VIEW_LIBRARIES=" ".join(libraries[mode, corner] for corner in corners)),
+                         capture_output=True, text=True, timeout=1200)
+    section = "start"
+    finished = False
+    for line in (sta.stdout + sta.stderr).splitlines():
+        if line == "view done":
+            finished = True
+        elif line.startswith("view "):
+            records.append(line.split()[1:])
+        elif line.startswith("section "):
+            section = line[len("section "):]
+            sections.setdefault(section, [])
+        elif line.strip():
+            sections.setdefault(section, []).append(line.strip())
+    check(sta.returncode == 0 and finished, "timer", f"{mode} session: sta ended with code {sta.returncode}"
+          + ("" if finished else " before reading every view"))
 
 # The kit's Liberty files name no supply pins, or name them otherwise than
 # the LEF does (VDD! of the SRAMs), so the supply netlist's cells leave their
@@ -115,18 +142,18 @@ for title, messages in sections.items():
     check(not messages, group, f"{title}: {len(messages)} messages" + (f", first: {messages[0]}" if messages else ""))
 
 ports = {}
-liberty_ports = {corner: {} for corner in corners}
+liberty_ports = {library: {} for library in libraries.values()}
 leaf_pins = {mode: 0 for mode in modes}
 for record in records:
     if record[0] == "port" and len(record) == 4:
         ports.setdefault(record[1], {})[record[2]] = record[3]
-    elif record[0] == "libport" and len(record) == 4:
+    elif record[0] == "libport" and len(record) == 4 and record[1] in liberty_ports:
         liberty_ports[record[1]][record[2]] = record[3]
     elif record[0] == "leaf" and len(record) == 3:
         leaf_pins[record[1]] += 1
     elif record[0] == "hierarchical" and len(record) == 3:
         check(False, "sdc names", f"{record[1]}: {record[2]} is no leaf pin")
-    elif record != ["done"]:
+    else:
         check(False, "timer", f"unparsed record: {' '.join(record)}")
 
 netlist = ports.get(f"{name}.v", {})
@@ -156,11 +183,10 @@ def compare_ports(title, view, found):
 # Timing models
 # ----------------------------------------------------------------------------
 # The timer lists each bus and its bits. Only the bits are ports.
-for corner in corners:
-    found = liberty_ports[corner]
+for library, found in liberty_ports.items():
     buses = {port.split("[")[0] for port in found if "[" in port}
     found = {port: direction for port, direction in found.items() if port not in buses}
-    compare_ports("liberty ports", f"{name}_{corner}.lib", found)
+    compare_ports("liberty ports", f"{library}.lib", found)
 
 # The database's supply ports, with their types
 db = odb.dbDatabase.create()
@@ -173,11 +199,34 @@ supplies = {bterm.getName(): bterm.getSigType() for bterm in block.getBTerms()
             if bterm.getSigType() in ("POWER", "GROUND")}
 check(set(supplies) == set(extra), "netlists", f"supplies of the database: {', '.join(sorted(supplies))}")
 
-clock_to_output = {}
-for corner in corners:
-    path = os.path.join(views, f"{name}_{corner}.lib")
+
+def timing_arcs(text):
+    """First table entry of each pin's arcs, by related pin and timing type."""
+    arcs = {}
+    pin = related = key = None
+    for line in text.splitlines():
+        line = line.strip()
+        heading = re.match(r"pin\(\"([^\"]+)\"\)", line)
+        if heading:
+            pin, related, key = heading.group(1), None, None
+        elif line.startswith("timing()"):
+            related, key = None, None
+        elif line.startswith("related_pin"):
+            related = line.split(":")[1].strip(' ";')
+        elif line.startswith("timing_type") and pin:
+            key = (pin, related, line.split(":")[1].strip(" ;"))
+            arcs.setdefault(key, None)
+        elif key and line.startswith("values("):
+            first = float(line.split('"')[1].split(",")[0])
+            arcs[key] = first if arcs[key] is None else max(arcs[key], first)
+    return arcs
+
+
+arcs_of = {}
+for (mode, corner), library in libraries.items():
+    path = os.path.join(views, f"{library}.lib")
     if not os.path.isfile(path):
-        check(False, "liberty supplies", f"{name}_{corner}.lib missing")
+        check(False, "liberty supplies", f"{library}.lib missing")
         continue
     text = read_text(path)
     volts = re.search(r"nom_voltage\s*:\s*([0-9.]+)\s*;", text)
@@ -189,37 +238,47 @@ for corner in corners:
         supplied = (mapped is not None and abs(float(mapped.group(1)) - level) < 1e-6 and body is not None
                     and pg_type in body.group(1) and f"voltage_name : {supply}" in body.group(1))
         check(supplied, "liberty supplies",
-              f"{name}_{corner}.lib: {supply} is {'' if supplied else 'not '}a {pg_type} pin at {level} V")
+              f"{library}.lib: {supply} is {'' if supplied else 'not '}a {pg_type} pin at {level} V")
 
     area = re.search(r"\n\s*area\s*:\s*([0-9.]+)\s*;", text)
     outline = block.getDieArea().dx() * block.getDieArea().dy() / block.getDbUnitsPerMicron() ** 2
     check(area is not None and abs(float(area.group(1)) - outline) < 0.01, "liberty area",
-          f"{name}_{corner}.lib: area {area.group(1) if area else 'missing'} um2, outline {outline:.3f} um2")
-
-    # Clock-to-output: the first entry of each output's rising_edge tables
-    delays = {}
-    pin = None
-    edge = False
-    for line in text.splitlines():
-        line = line.strip()
-        heading = re.match(r"pin\(\"([^\"]+)\"\)", line)
-        if heading:
-            pin, edge = heading.group(1), False
-        elif line.startswith("timing_type"):
-            edge = line.split(":")[1].strip(" ;") == "rising_edge"
-        elif edge and line.startswith("values("):
-            first = float(line.split('"')[1].split(",")[0])
-            delays[pin] = max(delays.get(pin, 0.0), first)
-    clock_to_output[corner] = delays
+          f"{library}.lib: area {area.group(1) if area else 'missing'} um2, outline {outline:.3f} um2")
+    arcs_of[mode, corner] = timing_arcs(text)
 
 # A timing model written with several corners loaded carries the slow
 # corner's clock-to-output at every corner. Each corner must be faster than
 # the one before it.
 outputs = [port for port, direction in sorted(netlist.items()) if direction == "output"]
-for port in outputs:
-    values = [clock_to_output.get(corner, {}).get(port) for corner in corners]
-    check(None not in values and values[0] > values[1] > values[2], "liberty corners",
-          f"{port}: " + " > ".join("none" if value is None else f"{value:.3f}" for value in values) + " ns")
+for mode, _ in models:
+    clock_to_output = {corner: {} for corner in corners}
+    for corner in corners:
+        for (pin, _, kind), first in arcs_of.get((mode, corner), {}).items():
+            if kind == "rising_edge" and first is not None:
+                clock_to_output[corner][pin] = max(clock_to_output[corner].get(pin, 0.0), first)
+    for port in outputs:
+        values = [clock_to_output[corner].get(port) for corner in corners]
+        check(None not in values and values[0] > values[1] > values[2], "liberty corners",
+              f"{mode} {port}: " + " > ".join("none" if value is None else f"{value:.3f}" for value in values) + " ns")
+
+# The shift models must time the scan ports, each chain against its own
+# clock, and the scan enable against every clock that shifts.
+chain_clocks = []
+for chain in env("SCAN_CHAINS").split():
+    clock, count = chain.split(":")
+    chain_clocks += [clock] * int(count)
+scan_arcs = [(env("SCAN_ENABLE"), clock, kind) for clock in sorted(set(chain_clocks))
+             for kind in ("setup_rising", "hold_rising")]
+for index, clock in enumerate(chain_clocks):
+    scan_arcs += [(f"{env('SCAN_IN')}[{index}]", clock, kind) for kind in ("setup_rising", "hold_rising")]
+    scan_arcs += [(f"{env('SCAN_OUT')}[{index}]", clock, "rising_edge")]
+for (mode, corner), library in libraries.items():
+    if mode != "shift":
+        continue
+    arcs = arcs_of.get((mode, corner), {})
+    for pin, clock, kind in scan_arcs:
+        check((pin, clock, kind) in arcs, "liberty scan arcs",
+              f"{library}.lib: {pin} {kind} from {clock} {'present' if (pin, clock, kind) in arcs else 'missing'}")
 
 # ----------------------------------------------------------------------------
 # Abstract

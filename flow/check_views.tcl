@@ -14,50 +14,56 @@ proc section {title script} {
   }
 }
 
-foreach lib $::env(LIB_SLOW) {
-  read_liberty $lib
-}
+# The models of two modes describe one cell with different arcs, and the
+# timer compares every library it reads with the first one. Each mode's
+# models are therefore read in a session of their own, and only the first
+# session reads the netlists, parasitics and constraints.
+if {$::env(VIEW_DESIGN)} {
+  foreach lib $::env(LIB_SLOW) {
+    read_liberty $lib
+  }
 
-# ----------------------------------------------------------------------------
-# Netlists
-# ----------------------------------------------------------------------------
-# The netlist with supplies is read first, so that the plain one is linked
-# for the parasitics and constraints below.
-foreach file [list $name.pwr.v $name.v] {
-  section "netlist $file" {
-    read_verilog $views/$file
-    link_design $name
-    foreach port [get_ports *] {
-      puts "view port $file [get_full_name $port] [get_property $port direction]"
+  # --------------------------------------------------------------------------
+  # Netlists
+  # --------------------------------------------------------------------------
+  # The netlist with supplies is read first, so that the plain one is linked
+  # for the parasitics and constraints below.
+  foreach file [list $name.pwr.v $name.v] {
+    section "netlist $file" {
+      read_verilog $views/$file
+      link_design $name
+      foreach port [get_ports *] {
+        puts "view port $file [get_full_name $port] [get_property $port direction]"
+      }
     }
   }
-}
 
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-foreach corner {slow typ fast} {
-  section "spef $corner" {
-    read_spef $views/${name}_$corner.spef
+  # --------------------------------------------------------------------------
+  # Parasitics
+  # --------------------------------------------------------------------------
+  foreach corner {slow typ fast} {
+    section "spef $corner" {
+      read_spef $views/${name}_$corner.spef
+    }
   }
-}
 
-# ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
-foreach mode {func shift} {
-  set sdc $views/$name.$mode.sdc
-  section "sdc $mode" {
-    read_sdc $sdc
-    set handle [open $sdc]
-    set text [read $handle]
-    close $handle
-    foreach {match pattern} [regexp -all -inline {get_pins \{([^\}]*)\}} $text] {
-      foreach pin [get_pins -quiet $pattern] {
-        if {[get_property [get_cells -of_objects $pin] is_hierarchical]} {
-          puts "view hierarchical $mode [get_full_name $pin]"
-        } else {
-          puts "view leaf $mode [get_full_name $pin]"
+  # --------------------------------------------------------------------------
+  # Constraints
+  # --------------------------------------------------------------------------
+  foreach mode {func shift} {
+    set sdc $views/$name.$mode.sdc
+    section "sdc $mode" {
+      read_sdc $sdc
+      set handle [open $sdc]
+      set text [read $handle]
+      close $handle
+      foreach {match pattern} [regexp -all -inline {get_pins \{([^\}]*)\}} $text] {
+        foreach pin [get_pins -quiet $pattern] {
+          if {[get_property [get_cells -of_objects $pin] is_hierarchical]} {
+            puts "view hierarchical $mode [get_full_name $pin]"
+          } else {
+            puts "view leaf $mode [get_full_name $pin]"
+          }
         }
       }
     }
@@ -67,13 +73,13 @@ foreach mode {func shift} {
 # ----------------------------------------------------------------------------
 # Timing models
 # ----------------------------------------------------------------------------
-# Each corner's library has a name of its own, so the three load side by
-# side, and apart from the netlist's module of the same name.
-foreach corner {slow typ fast} {
-  section "liberty $corner" {
-    read_liberty $views/${name}_$corner.lib
-    foreach pin [get_lib_pins ${name}_$corner/$name/*] {
-      puts "view libport $corner [get_name $pin] [get_property $pin direction]"
+# Each corner has a library name of its own, so the three load side by side,
+# and apart from the netlist's module of the same name.
+foreach library $::env(VIEW_LIBRARIES) {
+  section "liberty $library" {
+    read_liberty $views/$library.lib
+    foreach pin [get_lib_pins $library/$name/*] {
+      puts "view libport $library [get_name $pin] [get_property $pin direction]"
     }
   }
 }

@@ -1,9 +1,10 @@
 # ============================================================================
-# views.tcl  Hand-off views of the final database at one corner
+# views.tcl  Hand-off views of one corner and mode
 # ============================================================================
-# Each corner is written in a session of its own. With several corners
-# loaded, every timing model gets the slow corner's clock-to-output.
+# Each corner and mode is written in a session of its own. With several
+# corners loaded, every timing model gets the slow corner's clock-to-output.
 set ::clock_tree_built 1
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 set name $::env(DESIGN_NAME)
@@ -32,27 +33,26 @@ proc write_header {path open close} {
 if {[info exists ::env(VIEW_MODE_SDC)]} {
   read_spef $views/${name}_$corner.spef
   read_sdc $::env(VIEW_MODE_SDC)
-  write_sdc -no_timestamp $views/[file tail $::env(VIEW_MODE_SDC)]
+  write_sdc -no_timestamp $views/$name.$mode.sdc
   exit
 }
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The final stage extracted each corner from the final database.
-file copy -force $::env(BUILD_DIR)/final_$corner.spef $views/${name}_$corner.spef
 read_spef $views/${name}_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
-# The model is written from a copy of the functional constraints without
-# the driving cell, which the timer would otherwise count into every arc.
+# The model is written from a copy of the mode's constraints without the
+# driving cell, which the timer would otherwise count into every arc.
 read_sdc $::env(VIEW_SDC)
 report_worst_slack -max
 report_worst_slack -min
-set liberty $views/${name}_$corner.lib
-write_timing_model -library_name ${name}_$corner -cell_name $name $liberty
+set library $::env(VIEW_LIBRARY)
+set liberty $views/$library.lib
+write_timing_model -library_name $library -cell_name $name $liberty
 
 # The timer writes the supply ports as plain inputs, which a chip-level
 # timer would then report as unconstrained. They are turned into supply
@@ -98,7 +98,7 @@ write_header $liberty "/*" "*/"
 # ----------------------------------------------------------------------------
 # Abstract and netlists
 # ----------------------------------------------------------------------------
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
   write_header $views/$name.lef "#" ""
   write_verilog -remove_cells [list {*}$::env(FILL_CELLS)] $views/$name.v

@@ -2,7 +2,7 @@
 # ============================================================================
 # record_run.py  Appends a sign-off run's figures to the run table
 # ============================================================================
-# Usage: record_run.py REPORT_JSON BUILD_DIR TABLE
+# Usage: record_run.py REPORT_JSON BUILD_DIR TABLE [RELEASE]
 import csv
 import json
 import os
@@ -11,6 +11,7 @@ import subprocess
 import sys
 
 report_path, build, table = sys.argv[1:4]
+release = sys.argv[4] if len(sys.argv) > 4 else ""
 COLUMNS = ["commit", "stage", "verdict", "setup_slack_ns", "hold_slack_ns", "overflow",
            "router_violations", "drc_items", "cell_area_um2", "utilisation_pct", "clock_skew_ns"]
 
@@ -27,6 +28,8 @@ row["commit"] = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_
 stages = [("final.gds", "gds"), ("final.odb", "final"), ("8_route.odb", "route"), ("7_grt.odb", "grt"),
           ("6_post_cts.odb", "cts"), ("5_place.odb", "place")]
 row["stage"] = next((name for file, name in stages if os.path.isfile(os.path.join(build, file))), "none")
+if release:
+    row["stage"] = f"{release} {row['stage']}"
 overflow = re.search(r"^global route overflow (\d+)", read(os.path.join(build, "logs", "7_grt.log")), re.M)
 row["overflow"] = overflow.group(1) if overflow else ""
 
