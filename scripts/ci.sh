@@ -37,6 +37,13 @@ function_checks() {
     verdict "$out/report.json" build/ci-function.log
 }
 
+# ECO 1's configuration against the lock
+eco1_lock() {
+    local out=build/signoff/ci-eco1
+    signoff run signoff/moura_pse_eco1.toml --only lock --out "$out" >build/ci-eco1.log 2>&1
+    verdict "$out/report.json" build/ci-eco1.log
+}
+
 mkdir -p build
 SIGNOFF_FUNCTION="${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}"
 
@@ -45,6 +52,9 @@ step model python3 -m pytest -q tests/test_model.py
 
 # Bench, mutants and lock
 step function function_checks
+
+# ECO 1's configuration
+step eco1_lock eco1_lock
 
 # Four-state check of the control outputs after reset
 step x_check bash tb/run_x_check.sh
