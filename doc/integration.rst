@@ -24,6 +24,12 @@ figure names another run. The pin and supply figures were read by
 from that of S6. The insertion delays are those of the flow's clock report on
 the extracted parasitics of S6.
 
+Release 1.1 is release 1.0 with ECO 1, which replaces the scan enable's
+repeater chains with a buffer tree and times ``scan_en`` in shift mode
+(sections 8.1 and 8.2). Its pins, outline, supply straps, clock tree and
+functional port budgets are those of release 1.0. Its figures come from run
+C1, ECO 1 on the database of S6.
+
 2. Clocks
 =========
 
@@ -224,7 +230,10 @@ Ports                                          Clock        External delay
 ============================================== ============ ===================
 
 In shift mode every port has 40% of its clock's period, 20 ns at 50 ns.
-``scan_en`` and ``test_mode`` are held constant within each mode.
+``test_mode`` is held constant within each mode. Release 1.0 holds
+``scan_en`` constant too. Release 1.1 times ``scan_en`` in shift mode with the
+same 20 ns against both clocks, so that the change between shift and capture
+is timed (section 8.2).
 
 The chip must give the block the following at each port:
 
@@ -267,6 +276,57 @@ Chain  Clock        Flops   Input            Output
 The chains hold 6,894 flops. A load of the longest chain takes 819 shift
 cycles, or 40.95 us at 20 MHz. The SRAM macros are in no chain.
 
+8.1 Scan enable tree
+--------------------
+
+``scan_en`` drives 7,029 loads: the SCE pins of the 6,894 scan flops and of
+the 135 clock gates. In release 1.0 it reaches them through the placement's
+repeater chains, whose delay no check measures. Release 1.1 replaces those
+chains with a buffer tree, built by ECO 1 on release 1.0's final database.
+Its root is an ``sg13g2_buf_16`` beside the ``scan_en`` pin on the east edge,
+and five levels of buffers reach every load, each buffer driving at most
+eight pins. The levels are given in the following table.
+
+======= ==================== ========= =================================
+Level   Cell                 Buffers   Longest net, half-perimeter
+======= ==================== ========= =================================
+Root    ``sg13g2_buf_16``    1         2,461 um
+4       ``sg13g2_buf_16``    2         1,752 um
+3       ``sg13g2_buf_8``     14        688 um
+2       ``sg13g2_buf_4``     110       311 um
+1       ``sg13g2_buf_2``     879       231 um
+======= ==================== ========= =================================
+
+The insertion delay from the pin to the loads, measured by the project's
+scan enable report on the extracted layout of run C1, is given in the
+following table with the worst slew at a load. Every load's slew is within
+the cells' limit of 2.507 ns. Release 1.0's chains took up to 36.418 ns at
+the slow corner.
+
+========== ============== ============== ==============
+Corner     Least          Most           Worst slew
+========== ============== ============== ==============
+slow       1.348 ns       1.583 ns       0.245 ns
+typical    0.881 ns       1.052 ns       0.161 ns
+fast       0.577 ns       0.696 ns       0.101 ns
+========== ============== ============== ==============
+
+8.2 Scan enable timing
+----------------------
+
+In release 1.1 ``scan_en`` has an external delay of 20 ns (40% of the 50 ns
+shift period) against the mean arrival of each clock, with 0 ns as its
+minimum, as for any input in section 7. The chip must therefore change it no
+earlier than the clock edge at the block's registers and have it stable at the
+pin within 20 ns of that edge, in both directions: into capture after the
+last shift edge, and back to shift after the capture edge. The block's own
+share then leaves 24.986 ns of setup slack at the slow corner, and at least
+0.418 ns of hold slack at its loads at the fast corner, where the tree's
+insertion is compared with the clock tree's. The shift-mode Liberty models of
+section 9 carry these checks as setup and hold arcs of ``scan_en`` against
+``clk`` and ``ring_clk``, together with the ``scan_in`` and ``scan_out`` arcs
+at 20 MHz.
+
 9. Hand-off files
 =================
 
@@ -298,12 +358,31 @@ File                                      Content
 ``moura_pse.shift.sdc``                   database
 ========================================= ===============================================
 
-``make views`` ends with a read-back check of the views, which fails on a
-missing port, a pin off its edge or layer, a supply pin off the TopMetal1
-straps, any shape on TopMetal2, a corner mix-up or a constraint name that
-matches nothing. The LEF and the three Liberty views are also kept in the
-repository under ``views/``, and sign-off compares them with the views of
-each build.
+Release 1.1 is written in the same way from the ECO's final database into
+``build/moura_pse_eco1/views``. Its files carry the names above, except the
+timing models, which it gives for each mode as listed in the following table.
+Its ``moura_pse.shift.sdc`` leaves ``scan_en`` free and times it against both
+clocks.
+
+========================================= ===============================================
+File                                      Content
+========================================= ===============================================
+``moura_pse_func_slow.lib``,              Timing model of the ports in functional mode
+``moura_pse_func_typ.lib``,               at each corner, library named as the file
+``moura_pse_func_fast.lib``
+``moura_pse_shift_slow.lib``,             Timing model of the ports in shift mode at
+``moura_pse_shift_typ.lib``,              20 MHz at each corner, with the setup and hold
+``moura_pse_shift_fast.lib``              arcs of ``scan_en`` and ``scan_in`` and the
+                                          clock-to-output arcs of ``scan_out``
+========================================= ===============================================
+
+``make views`` ends with a read-back check of each release's views, which
+fails on a missing port, a pin off its edge or layer, a supply pin off the
+TopMetal1 straps, any shape on TopMetal2, a layout stream cut short, a corner
+mix-up, a shift model without its scan arcs or a constraint name that matches
+nothing. The LEF and the Liberty views are also kept in the repository under
+``views/``, those of release 1.1 with the prefix ``moura_pse_1v1``, and the
+sign-off configuration of each release compares them with its build.
 
 The corners of the views are given in the following table. The SRAM macros
 have no view at -40 C, so the fast corner takes their -55 C view.
@@ -326,21 +405,28 @@ constraints.
 
 The following is not covered by the block's sign-off or by these notes:
 
-- Capture mode is not a timed mode. Only ``func`` and ``shift`` are signed
-  off, so a capture cycle is timed only as far as the functional mode covers
-  it. The reset paths through the test-mode bypass and the switching of
-  ``scan_en`` between shift and capture are not timed.
-- ``scan_en`` reaches its 7,029 loads (the scan flops and clock gates) through
-  buffer chains up to 92 deep, whose delay no check measures, because its
-  paths are false in the flow and constant at sign-off. The tester must leave
-  it time to settle before the next clock edge after it changes.
+- In release 1.0, capture mode is not a timed mode. Only ``func`` and
+  ``shift`` are signed off, so a capture cycle is timed only as far as the
+  functional mode covers it, and the switching of ``scan_en`` between shift
+  and capture is not timed. Its 7,029 loads are reached through buffer chains
+  up to 92 deep, whose delay no check measures, because its paths are false in
+  the flow and constant at sign-off. With release 1.0 the tester must leave
+  ``scan_en`` time to settle before the next clock edge after it changes.
+- In release 1.1, capture at the shift frequency is timed, because its shift
+  mode leaves ``scan_en`` free at 20 MHz. Capture at the functional frequency
+  (at-speed capture at 117.5 MHz) is not timed, nor is ``scan_en`` against the
+  8.51 ns period.
+- The reset paths through the test-mode bypass are bounded by the
+  maximum-delay budgets of section 7 only, in both releases.
 - The SRAM macros' BIST ports are tied inactive inside the block, so memory
   test has no access at the block's pins, and the macros are in no chain.
 - The IR drop of the chip grid up to the block's TopMetal1 straps is not
   included in the block's figure, nor is the drop along a strap between the
   chip's crossings (section 6).
-- The Liberty views model the functional mode only. ``scan_en`` and
-  ``test_mode`` carry no arcs, and the resets only their setup arcs from the
-  maximum-delay budgets of section 7, with no removal arcs. Shift mode is
-  timed flat from ``moura_pse.v``, the SPEF files and ``moura_pse.shift.sdc``.
+- The Liberty views of release 1.0 model the functional mode only.
+  ``scan_en`` and ``test_mode`` carry no arcs, and the resets only their
+  setup arcs from the maximum-delay budgets of section 7, with no removal
+  arcs. Shift mode is timed flat from ``moura_pse.v``, the SPEF files and
+  ``moura_pse.shift.sdc``. Release 1.1 adds the shift models of section 9,
+  and its functional models have the same limits.
 - The fast corner's SRAM timing rests on the macros' -55 C view.

@@ -404,6 +404,12 @@ and both clocks run at 50 ns. Chains 0 to 7 hold the ``clk`` flops and chain
 8 the ``ring_clk`` flops, so no chain mixes clocks and no lockup latch is
 needed.
 
+From release 1.1 on, the ``shift`` mode leaves ``scan_en`` free, with 40% of
+the shift period against each clock, so that shift and capture at 20 MHz are
+timed at every scan flop and clock gate. Its loads are reached through a
+buffer tree of five levels with at most 1.6 ns of insertion at the slow
+corner, built by ECO 1 (integration notes, section 8.1).
+
 4.4 Clock gating and wrappers
 -----------------------------
 

@@ -41,6 +41,8 @@ S5e   8ae4fff    6       GDS, ECO     +0.094   0.000     +0.040  0         0    
                          on S5
 S6    8ae4fff    6       GDS, ECO,    +0.094   0.000     +0.047  0         0         35,667   600,889   3,292.80 x 733.32
                          signed off
+C1    working    6       ECO 1 on S6, +0.077   0.000     +0.046  -         0         35,667   600,889   3,292.80 x 733.32
+      tree               signed off
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -64,6 +66,10 @@ S6 is the whole run of the handed-over layout. It failed only the record,
 whose figures the smaller clock tree had moved, and the record was renewed on
 its build (signoff_s6.rst). The release run on S6's build at commit
 c5868e7 ended SIGNOFF PASS with nothing pending (release_1_0.rst).
+C1 ran ECO 1, the scan enable tree, on a copy of S6's build, and its sign-off
+run with ``--record`` wrote the first record of the ECO's configuration
+(eco1_scan_enable.rst). Its overflow is blank because the incremental global
+route prints no report.
 
 2. Worst paths by group
 =======================

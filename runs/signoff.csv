@@ -33,3 +33,37 @@ moura_pse,synth_cells,35742
 moura_pse,throughput_margin,1.03392
 moura_pse,timed_endpoints,34304
 moura_pse,wire_length_um,2.37403e+06
+moura_pse-eco1,bench_magnify_excess_stalls,0
+moura_pse-eco1,bench_multistrip_cycles,4805
+moura_pse-eco1,bench_multistrip_first_strip_wait,1036
+moura_pse-eco1,bench_multistrip_groups,4672
+moura_pse-eco1,bench_multistrip_groups_per_cycle,0.9723
+moura_pse-eco1,bench_multistrip_other_excess_stalls,0
+moura_pse-eco1,bench_multistrip_strip_start_stalls,0
+moura_pse-eco1,bench_multistrip_strips,4
+moura_pse-eco1,bench_stripes_cycles,2518
+moura_pse-eco1,bench_stripes_first_strip_wait,1036
+moura_pse-eco1,bench_stripes_groups,2448
+moura_pse-eco1,bench_stripes_groups_per_cycle,0.9722
+moura_pse-eco1,bench_stripes_other_excess_stalls,0
+moura_pse-eco1,bench_stripes_strip_start_stalls,0
+moura_pse-eco1,bench_stripes_strips,2
+moura_pse-eco1,bench_workload_crossings,47
+moura_pse-eco1,bench_workload_cycles,4127
+moura_pse-eco1,bench_workload_excess_stalls,0
+moura_pse-eco1,bench_workload_groups,4032
+moura_pse-eco1,cell_area_um2,880721
+moura_pse-eco1,core_area_um2,2.41468e+06
+moura_pse-eco1,die_area_um2,2.5046e+06
+moura_pse-eco1,excepted_endpoints,20598
+moura_pse-eco1,exceptions,12
+moura_pse-eco1,groups_per_cycle,0.976981
+moura_pse-eco1,hold_slack_ns,0.045581
+moura_pse-eco1,max_delays_ns,58.51
+moura_pse-eco1,period_ns,8.51
+moura_pse-eco1,power_mw,35.2863
+moura_pse-eco1,setup_slack_ns,0.077346
+moura_pse-eco1,synth_cells,49366
+moura_pse-eco1,throughput_margin,1.03392
+moura_pse-eco1,timed_endpoints,41333
+moura_pse-eco1,wire_length_um,2.40251e+06

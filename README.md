@@ -55,20 +55,59 @@ The two figures that the requirements ask for are these.
   starts within the five stall cycles of a crossing (specification,
   section 7.3).
 
+## ECO 1 and release 1.1
+
+Release 1.0 leaves `scan_en` untimed: it reaches its 7,029 loads through
+placement repeater chains up to 92 deep, 36.4 ns long at the slow corner.
+ECO 1 (`make eco1`) replaces them on release 1.0's final database with a
+five-level buffer tree built from the loads' placement, places only the new
+cells, routes only their nets and writes its own final database, GDS and
+views in `build/moura_pse_eco1`. Its shift constraints leave `scan_en` free
+with 40% of the 50 ns period against both clocks, so that shift and capture
+at 20 MHz are timed at every SE pin and clock-gate enable. It has its own
+sign-off configuration (`signoff/moura_pse_eco1.toml`) with the same locked
+limits, a frozen table against release 1.0 and equivalence against its
+netlist (`runs/eco1_scan_enable.rst`).
+
+![Scan enable tree of ECO 1, run C1](runs/moura_pse_eco1.png)
+
+The picture is the routed layout of ECO 1 with the scan enable tree's nets
+coloured by level, the root beside the `scan_en` pin on the east edge. The
+ECO's targets against its figures are given in the following table.
+
+| Target | Requirement | Release 1.0 (S6) | ECO 1 (C1) |
+|---|---|---|---|
+| Scan enable insertion, port to farthest load, slow | at most 5.0 ns | 36.418 ns | 1.583 ns |
+| Slew at every scan enable load | within Liberty's 2.507 ns | 1.036 ns worst | 0.245 ns worst |
+| Functional setup and hold, slow and fast | not below zero | +0.094, +0.047 ns | +0.077, +0.046 ns |
+| Shift setup and hold at 20 MHz, scan enable timed | not below zero | setup -10.066 ns at the SE pins (untimed in 1.0) | +24.986, +0.046 ns |
+| Scan enable depth and buffers | reported | 92, 1,078 | 5, 1,006 |
+| Window-advance loop, slow | reported | +0.153 ns | +0.130 ns |
+| Frozen against release 1.0 | logic, clock tree, placement, pins, outline | - | pass, 1,078 removed buffers excepted |
+
+The scan enable figures are those of `scripts/report_scan_enable.sh`, which
+`make signoff` runs on the ECO's database, where it must pass, and on release
+1.0's, where it must fail.
+
 ## Hand-off views
 
-`make views` writes the views from the final database into
-`build/moura_pse/views` and reads them back, failing on a missing port, a pin
-off its edge or layer, a supply pin off the TopMetal1 straps, any shape on
-TopMetal2, a corner mix-up or a constraint name that matches nothing
-(`make views-selftest` shows it failing on twelve damaged copies). The
-integrator receives the GDS, the LEF abstract, Liberty at the slow, typical
-and fast corners, the final netlist with and without supply pins, SPEF at the
-three corners and the `func` and `shift` constraints. The LEF and the three
-Liberty files are also committed under `views/`, from run S6's build, and
-sign-off compares them with every build. The integration notes
-(`doc/integration.rst`) give the pins, the supply straps, the port budgets,
-the clocks and resets, the scan chains and what is not covered.
+`make views` writes the views of release 1.0 from the final database into
+`build/moura_pse/views`, and those of release 1.1 from the ECO's database
+into `build/moura_pse_eco1/views`. It reads each set back, failing on a
+missing port, a pin off its edge or layer, a supply pin off the TopMetal1
+straps, any shape on TopMetal2, a layout stream cut short, a corner mix-up, a
+shift model without its scan arcs or a constraint name that matches nothing.
+`make views-selftest` shows it failing on sixteen damaged copies of release
+1.0's views, and with `SELFTEST_BUILD=build/moura_pse_eco1` on twenty of
+release 1.1's. The integrator receives the GDS, the LEF abstract, Liberty at
+the slow, typical and fast corners (for release 1.1, of both the `func` and
+`shift` modes), the final netlist with and without supply pins, SPEF at the
+three corners and the `func` and `shift` constraints. The LEF and the Liberty
+files are also committed under `views/`, release 1.0's from run S6's build and
+release 1.1's with the prefix `moura_pse_1v1`, and sign-off compares them with
+every build. The integration notes (`doc/integration.rst`) give the pins, the
+supply straps, the port budgets, the clocks and resets, the scan chains and
+what is not covered.
 
 ## Status
 
@@ -120,9 +159,10 @@ function checks (lock, design, bench, coverage, mutants), the four-state
 check, and the flow through global placement and scan stitching with the
 floorplan, scan and constraint checks and the early sign-off. `make place`
 builds the placed database in `build/moura_pse`, `make final` the routed one
-and the GDS, `make views` the hand-off views, and `make signoff` rebuilds
-everything, ECO included, and runs the whole sign-off with the project's own
-scripts. `make proofs` runs the formal proof of section 7.4 of the
+and the GDS, `make eco1` ECO 1 on release 1.0's final database, `make views`
+the hand-off views of both releases, and `make signoff` rebuilds everything,
+both ECOs included, and runs the whole sign-off of release 1.0 and then of
+ECO 1, each with the project's own scripts. `make proofs` runs the formal proof of section 7.4 of the
 specification, and `make area-report` and `make pin-report` read the final
 database.
 
@@ -145,5 +185,5 @@ IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform files in
 | `constraints/` | SDC by mode |
 | `flow/`, `Makefile` | Flow stages and settings |
 | `views/` | Committed LEF and Liberty views |
-| `signoff/` | Sign-off configuration and locked limits |
+| `signoff/` | Sign-off configurations of release 1.0 and ECO 1, and locked limits |
 | `runs/` | Run table, run records, layout picture, report excerpts |
