@@ -247,8 +247,10 @@ eco: $(BUILD)/8_route.odb
 # ----------------------------------------------------------------------------
 # Filler, final database and GDS
 # ----------------------------------------------------------------------------
-# make eco passes FINAL_INPUT=8_eco, so the final database follows the ECO.
-FINAL_INPUT ?= 8_route
+# The final database follows the ECO stage, which is part of release 1.0.
+# A default of the routed database made a later make eco1 or make views
+# rebuild release 1.0's final database without the ECO's sizing.
+FINAL_INPUT ?= 8_eco
 export FINAL_INPUT
 
 $(STAMPS)/9_final: $(STAMPS)/$(FINAL_INPUT) FORCE
