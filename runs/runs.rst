@@ -43,6 +43,9 @@ S6    8ae4fff    6       GDS, ECO,    +0.094   0.000     +0.047  0         0    
                          signed off
 C1    working    6       ECO 1 on S6, +0.077   0.000     +0.046  -         0         35,667   600,889   3,292.80 x 733.32
       tree               signed off
+S7    1a7d3fc    6       1.0 signed   +0.094   0.000     +0.047  0         0         35,667   600,889   3,292.80 x 733.32
+                         off; ECO 1   -0.284   -2.84     -0.030  -         0
+                         failed
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -70,6 +73,11 @@ C1 ran ECO 1, the scan enable tree, on a copy of S6's build, and its sign-off
 run with ``--record`` wrote the first record of the ECO's configuration
 (eco1_scan_enable.rst). Its overflow is blank because the incremental global
 route prints no report.
+S7 was ``make signoff`` of both releases from a clean checkout. Release 1.0
+passed with S6's figures, and ECO 1 failed because its sub-make rebuilt
+release 1.0's final database without the ECO stage's sizing
+(signoff_s7.rst). S7b reran ECO 1 and its sign-off on S7's build after the
+fix.
 
 2. Worst paths by group
 =======================
