@@ -28,7 +28,8 @@ Release 1.1 is release 1.0 with ECO 1, which replaces the scan enable's
 repeater chains with a buffer tree and times ``scan_en`` in shift mode
 (sections 8.1 and 8.2). Its pins, outline, supply straps, clock tree and
 functional port budgets are those of release 1.0. Its figures come from run
-C1, ECO 1 on the database of S6.
+C1, ECO 1 on the database of S6, whose final database run S7b rebuilt byte
+for byte from a clean checkout.
 
 2. Clocks
 =========

@@ -55,4 +55,20 @@ run C1 (MD5 a782eb56). The run's result is given in section 4.
 4. Result of S7b
 ================
 
-S7b was still running when this record was written.
+S7b took 49 minutes, and ECO 1 passed with its own scripts::
+
+    SIGNOFF PASS moura_pse-eco1: 32 passed; not applicable: levels, faults
+    scan_shift_sim: PASS (29 s)
+    report_window_loop: slack 0.130 ns  cells 20  logic cells 10 without buffers and inverters (12 s)
+    report_scan_enable: PASS insertion 1.583 ns at slow within 5.0 ns, scan enable hold 0.418 ns at fast (71 s)
+    scan_enable_1v0: fails as expected (report_scan_enable: FAIL (insertion 36.418 ns at slow over 5.0 ns, ...
+    make signoff-checks eco1: PASS
+
+The flow check and the twelve clock reports passed too. The sign-off figures
+equal C1's (setup +0.077 ns, hold +0.046 ns, cell area 880,720.646 um2, clock
+skew 0.362 ns), and the record check passed on C1's record.
+
+Between them S7 and S7b signed off both releases from one clean checkout,
+but not in one ``make signoff``: the second half ran again after the fix.
+Run S8, ``make signoff`` from a clean checkout of commit 1d5a6e8, was
+started to repeat both in one run.

@@ -75,7 +75,7 @@ The picture is the routed layout of ECO 1 with the scan enable tree's nets
 coloured by level, the root beside the `scan_en` pin on the east edge. The
 ECO's targets against its figures are given in the following table.
 
-| Target | Requirement | Release 1.0 (S6) | ECO 1 (C1) |
+| Target | Requirement | Release 1.0 (S6) | ECO 1 (C1, S7b) |
 |---|---|---|---|
 | Scan enable insertion, port to farthest load, slow | at most 5.0 ns | 36.418 ns | 1.583 ns |
 | Slew at every scan enable load | within Liberty's 2.507 ns | 1.036 ns worst | 0.245 ns worst |
@@ -120,13 +120,24 @@ changes no output (`make proofs`, abc pdr, with a selftest that must fail);
 the flow from synthesis to GDS with its ECO and hand-off views; scan in nine
 chains, whose shift simulation passes; the project's own sign-off scripts
 (scan shift simulation, four-state check, flow check, clock reports and the
-window-advance loop report), which all passed in S6.
+window-advance loop report), which all passed in S6. ECO 1 closes the
+untimed scan enable of release 1.0: its tree is built, signed off in its own
+configuration and handed off as release 1.1 with shift-mode Liberty views,
+and the scan enable report, the shift simulation, the flow check, the
+window-advance loop report and the clock reports pass on its database.
 
 Open, and stated where it matters:
 
-- Capture mode is not a timed mode, the scan enable's buffer chains are not
-  timed in any mode, and the SRAM BIST ports are tied off
+- Release 1.0's scan enable stays untimed, because its flow declares every
+  path from `scan_en` and `test_mode` false, and that flow is frozen so that
+  release 1.0 rebuilds exactly. The next full rebuild of the block must time
+  `scan_en` as ECO 1's shift constraints do.
+- Capture at the functional frequency (at-speed capture) is not timed in
+  either release, and the SRAM BIST ports are tied off
   (`doc/integration.rst`, section 10).
+- ECO 1's detailed route changed the wiring of 1,418 nets beside the 1,007
+  it was given, which cost the functional paths 17 ps of setup and the
+  window-advance loop 23 ps (`runs/eco1_scan_enable.rst`).
 - The IR figure holds every TopMetal1 strap at the ideal supply. The block
   takes 0.5% of the 3% and leaves 2.5% to the chip grid, a share that
   sign-off cannot check (`doc/integration.rst`, section 6).
@@ -151,6 +162,27 @@ GDS in S6 and S6r. The hand-off views of the release are the committed LEF
 and Liberty files under `views/` and the GDS, netlists, SPEF and constraints
 that `make views` writes. Later commits change only documents and run
 records.
+
+## Release 1.1
+
+Release 1.1 is commit feaf50d with the layout of ECO 1 as run S7b built it
+(byte for byte C1's). `signoff run signoff/moura_pse_eco1.toml --release` on
+S7b's build at that commit ended SIGNOFF PASS with nothing pending, 32 checks
+passed (`runs/release_1_1.rst`); the kit's extra DRC rules, left out of a
+release of this size, passed on the same layout in S7b. Release 1.1 is
+release 1.0 with ECO 1, built by `make eco1` from release 1.0's final
+database. It changes only the scan enable's buffering: 1,078
+repeater buffers removed, 1,006 tree buffers added, nothing else resized or
+moved, and the wiring of 2,425 nets. Its views are those of
+`build/moura_pse_eco1/views`, with the committed LEF and Liberty files under
+`views/` named `moura_pse_1v1*`; it adds shift-mode Liberty at 20 MHz with the
+`scan_en`, `scan_in` and `scan_out` arcs. Release 1.0 stays buildable and
+signed off as it was, and `make signoff` signs off both. Run S7 did so from a
+clean checkout for release 1.0, and its ECO half failed on a Makefile fault
+that rebuilt release 1.0's final database without its ECO stage; after the
+fix, S7b passed the ECO on the same checkout (`runs/signoff_s7.rst`). A
+single `make signoff` of both releases after the fix (run S8) had not ended
+when this was written.
 
 ## Use
 
