@@ -138,6 +138,12 @@ Open, and stated where it matters:
 - ECO 1's detailed route changed the wiring of 1,418 nets beside the 1,007
   it was given, which cost the functional paths 17 ps of setup and the
   window-advance loop 23 ps (`runs/eco1_scan_enable.rst`).
+- The scan enable report gives insertion without the 5% derate that its
+  slack figures carry, and it assumes the net is a tree. The read-back check
+  of the shift Liberty finds the scan arcs, not their values. The frozen
+  check's exceptions (`signoff/moura_pse_eco1.except.toml`) are written by
+  `make eco1-except` by hand after a change of the ECO, and the check fails
+  until they are. `make views-selftest` and `make proofs` are not part of CI.
 - The IR figure holds every TopMetal1 strap at the ideal supply. The block
   takes 0.5% of the 3% and leaves 2.5% to the chip grid, a share that
   sign-off cannot check (`doc/integration.rst`, section 6).
