@@ -48,6 +48,9 @@ S7    1a7d3fc    6       1.0 signed   +0.094   0.000     +0.047  0         0    
                          failed
 S7b   1d5a6e8    6       ECO 1 on S7, +0.077   0.000     +0.046  -         0         35,667   600,889   3,292.80 x 733.32
                          signed off
+S8    1d5a6e8    6       1.0 and      +0.094   0.000     +0.047  0         0         35,667   600,889   3,292.80 x 733.32
+                         ECO 1        +0.077   0.000     +0.046  -         0
+                         signed off
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -79,7 +82,8 @@ S7 was ``make signoff`` of both releases from a clean checkout. Release 1.0
 passed with S6's figures, and ECO 1 failed because its sub-make rebuilt
 release 1.0's final database without the ECO stage's sizing
 (signoff_s7.rst). S7b reran ECO 1 and its sign-off on S7's build after the
-fix, and passed with C1's figures.
+fix, and passed with C1's figures. S8 signed off both releases in one
+``make signoff`` from a clean checkout of the fixed commit (signoff_s8.rst).
 
 2. Worst paths by group
 =======================

@@ -70,5 +70,5 @@ skew 0.362 ns), and the record check passed on C1's record.
 
 Between them S7 and S7b signed off both releases from one clean checkout,
 but not in one ``make signoff``: the second half ran again after the fix.
-Run S8, ``make signoff`` from a clean checkout of commit 1d5a6e8, was
-started to repeat both in one run.
+Run S8, ``make signoff`` from a clean checkout of commit 1d5a6e8, then
+passed both in one run (signoff_s8.rst).

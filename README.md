@@ -75,7 +75,7 @@ The picture is the routed layout of ECO 1 with the scan enable tree's nets
 coloured by level, the root beside the `scan_en` pin on the east edge. The
 ECO's targets against its figures are given in the following table.
 
-| Target | Requirement | Release 1.0 (S6) | ECO 1 (C1, S7b) |
+| Target | Requirement | Release 1.0 (S6) | ECO 1 (C1, S7b, S8) |
 |---|---|---|---|
 | Scan enable insertion, port to farthest load, slow | at most 5.0 ns | 36.418 ns | 1.583 ns |
 | Slew at every scan enable load | within Liberty's 2.507 ns | 1.036 ns worst | 0.245 ns worst |
@@ -186,9 +186,11 @@ moved, and the wiring of 2,425 nets. Its views are those of
 signed off as it was, and `make signoff` signs off both. Run S7 did so from a
 clean checkout for release 1.0, and its ECO half failed on a Makefile fault
 that rebuilt release 1.0's final database without its ECO stage; after the
-fix, S7b passed the ECO on the same checkout (`runs/signoff_s7.rst`). A
-single `make signoff` of both releases after the fix (run S8) had not ended
-when this was written.
+fix, S7b passed the ECO on the same checkout (`runs/signoff_s7.rst`). Run S8,
+`make signoff` from a clean checkout of commit 1d5a6e8, then ended
+`make signoff: PASS for release 1.0 and ECO 1`, both SIGNOFF PASS with every
+own script passing, on databases byte for byte S6's and C1's
+(`runs/signoff_s8.rst`).
 
 ## Use
 
