@@ -8,6 +8,13 @@ SHELL       := /bin/bash
 include flow/config.mk
 include flow/eco1.mk
 
+# Release 1.2 is built by the same rules, with its own settings and build
+# folder, when FLOW_RELEASE=1v2 is given.
+BUILD_1V2 := build/$(DESIGN_NAME)_1v2
+ifeq ($(FLOW_RELEASE),1v2)
+include flow/release_1v2.mk
+endif
+
 NUM_THREADS ?= 8
 BUILD       ?= build/$(DESIGN_NAME)
 STAMPS      := $(BUILD)/stamps
@@ -39,7 +46,8 @@ finish   = mv $@.tmp $@
 .PHONY: all ci synth floorplan pdn gpl stitch place ci-flow ci-early flow-check \
         flow-check-selftest clean-flow FORCE cts grt route final views signoff \
         signoff-checks signoff-checks-eco1 eco views-selftest eco1 \
-        views-1v0 views-eco1 eco1-except
+        views-1v0 views-eco1 eco1-except views-1v2 release-1v2 release-views signoff-checks-1v2 \
+        release-picture
 all: place
 FORCE:
 
@@ -94,7 +102,7 @@ floorplan: $(BUILD)/2_scan.odb
 # Power grid
 # ----------------------------------------------------------------------------
 PDN_SETTINGS = PDN_RAIL_WIDTH PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM1_OFFSET PDN_M5_WIDTH \
-               PDN_M5_SPACING PDN_M5_PITCH BANK_MACRO MESH_MACRO
+               PDN_M5_SPACING PDN_M5_PITCH BANK_MACRO MESH_MACRO $(SDC_SETTINGS)
 
 $(STAMPS)/3_pdn: $(STAMPS)/2_scan FORCE
 	@$(call stamp,$< flow/pdn.tcl flow/load.tcl,$(PDN_SETTINGS))
@@ -133,14 +141,35 @@ gpl: $(BUILD)/4_gpl.odb
 stitch: $(BUILD)/4_scan.odb
 
 # ----------------------------------------------------------------------------
+# Shared tie cells and spare cells
+# ----------------------------------------------------------------------------
+# Stages of release 1.2 between stitching and repair. Release 1.0 repairs
+# the stitched database directly.
+$(STAMPS)/4_ties: $(STAMPS)/4_scan FORCE
+	@$(call stamp,$< flow/tie_cells.py flow/keepouts.py flow/flow_common.py,$(TIE_SETTINGS))
+
+$(BUILD)/4_ties.odb: $(STAMPS)/4_ties $(BUILD)/4_scan.odb
+	@$(call run,$(OPENROAD_PY) flow/tie_cells.py $(BUILD)/4_scan.odb $@.tmp $(REPORT_DIR)/4_ties.txt,4_ties)
+	@$(finish)
+	@cat $(REPORT_DIR)/4_ties.txt
+
+$(STAMPS)/4_spares: $(STAMPS)/4_ties FORCE
+	@$(call stamp,$< flow/spare_cells.py flow/keepouts.py flow/flow_common.py,$(SPARE_SETTINGS))
+
+$(BUILD)/4_spares.odb: $(STAMPS)/4_spares $(BUILD)/4_ties.odb
+	@$(call run,$(OPENROAD_PY) flow/spare_cells.py $(BUILD)/4_ties.odb $@.tmp $(REPORT_DIR)/4_spares.txt,4_spares)
+	@$(finish)
+	@tail -n 3 $(REPORT_DIR)/4_spares.txt
+
+# ----------------------------------------------------------------------------
 # Timing repair and detailed placement
 # ----------------------------------------------------------------------------
 REPAIR_SETTINGS = SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
 
-$(STAMPS)/5_repair: $(STAMPS)/4_scan FORCE
-	@$(call stamp,$< flow/repair.tcl,$(REPAIR_SETTINGS))
+$(STAMPS)/5_repair: $(STAMPS)/$(REPAIR_INPUT) FORCE
+	@$(call stamp,$< flow/repair.tcl,$(REPAIR_SETTINGS) REPAIR_INPUT)
 
-$(BUILD)/5_repair.odb: $(STAMPS)/5_repair $(BUILD)/4_scan.odb
+$(BUILD)/5_repair.odb: $(STAMPS)/5_repair $(BUILD)/$(REPAIR_INPUT).odb
 	@$(call run,$(OPENROAD) flow/repair.tcl,5_repair)
 	@$(finish)
 
@@ -157,8 +186,11 @@ place: $(BUILD)/5_place.odb
 # ----------------------------------------------------------------------------
 # Clock tree and post-tree repair
 # ----------------------------------------------------------------------------
-CTS_SETTINGS  = CTS_BUF_LIST CTS_ROOT_BUF CTS_TREE_BUF CTS_LEAF_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
+CTS_SETTINGS ?= CTS_BUF_LIST CTS_ROOT_BUF CTS_TREE_BUF CTS_LEAF_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
                 CTS_MIN_LAYER CTS_SRAM_BUF CTS_BALANCE_GATED MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
+CTS_SCRIPTS  ?= flow/cts.tcl
+CTS_COMMAND  ?= $(OPENROAD) flow/cts.tcl
+CTS_SUMMARY  ?= ^(macro|clock net)[[:space:]]
 
 # Clock latency, skew and slew are read with one corner in each session.
 clock_report  = for corner in slow typ fast; do \
@@ -169,18 +201,28 @@ clock_report  = for corner in slow typ fast; do \
                 done; cat $(foreach corner,slow typ fast,$(REPORT_DIR)/$(2)_clock_$(corner).txt)
 
 $(STAMPS)/6_cts: $(STAMPS)/5_place FORCE
-	@$(call stamp,$< flow/cts.tcl flow/load.tcl,$(CTS_SETTINGS))
+	@$(call stamp,$< $(CTS_SCRIPTS) flow/load.tcl,$(CTS_SETTINGS))
 
 $(BUILD)/6_cts.odb: $(STAMPS)/6_cts $(BUILD)/5_place.odb
-	@$(call run,$(OPENROAD) flow/cts.tcl,6_cts)
+	@$(call run,$(CTS_COMMAND),6_cts)
 	@$(finish)
-	@grep -E "^(macro|clock net) " $(LOGS)/6_cts.log
+	@grep -E "$(CTS_SUMMARY)" $(LOGS)/6_cts.log
 
-$(STAMPS)/6_post_cts: $(STAMPS)/6_cts FORCE
+# Release 1.2 builds its scan enable tree once the clock tree has cloned
+# the clock gates, whose test enables are loads of it.
+$(STAMPS)/6_se: $(STAMPS)/6_cts FORCE
+	@$(call stamp,$< flow/scan_enable_tree.py flow/flow_common.py,$(SE_SETTINGS))
+
+$(BUILD)/6_se.odb: $(STAMPS)/6_se $(BUILD)/6_cts.odb
+	@$(call run,$(OPENROAD_PY) flow/scan_enable_tree.py $(BUILD)/6_cts.odb $@.tmp $(REPORT_DIR)/6_se.txt,6_se)
+	@$(finish)
+	@tail -n 3 $(REPORT_DIR)/6_se.txt
+
+$(STAMPS)/6_post_cts: $(STAMPS)/$(POST_CTS_INPUT) FORCE
 	@$(call stamp,$< flow/post_cts.tcl flow/report_timing.tcl flow/clock_report.tcl $(SDC_FILES), \
-	  $(REPAIR_SETTINGS) CTS_HOLD_MARGIN)
+	  $(REPAIR_SETTINGS) CTS_HOLD_MARGIN POST_CTS_INPUT)
 
-$(BUILD)/6_post_cts.odb: $(STAMPS)/6_post_cts $(BUILD)/6_cts.odb
+$(BUILD)/6_post_cts.odb: $(STAMPS)/6_post_cts $(BUILD)/$(POST_CTS_INPUT).odb
 	@$(call run,$(OPENROAD) flow/post_cts.tcl,6_post_cts)
 	@$(call clock_report,$@.tmp,6_cts)
 	@$(finish)
@@ -243,6 +285,28 @@ $(BUILD)/8_eco.odb: $(STAMPS)/8_eco $(BUILD)/8_route.odb
 
 eco: $(BUILD)/8_route.odb
 	$(MAKE) --no-print-directory final views-1v0 FINAL_INPUT=8_eco
+
+# ----------------------------------------------------------------------------
+# Release 1.2
+# ----------------------------------------------------------------------------
+# The whole flow again in its own build folder, with the settings of
+# flow/release_1v2.mk: shared tie cells, spare cells, a scan enable tree
+# timed by the flow, and a clock tree built from the sinks.
+MAKE_1V2 := $(MAKE) --no-print-directory FLOW_RELEASE=1v2
+
+release-1v2:
+	$(MAKE_1V2) release-views release-picture
+
+# Picture of the clock tree's trunk, local and branch nets and the spare cells
+$(STAMPS)/picture_1v2: $(STAMPS)/9_final FORCE
+	@$(call stamp,$< flow/picture_1v2.tcl,)
+
+$(REPORT_DIR)/clock_tree_spares.png: $(STAMPS)/picture_1v2 $(BUILD)/final.odb
+	@$(call run,PICTURE_INPUT=$(BUILD)/final.odb PICTURE_OUTPUT=$@ \
+	  openroad -gui -no_init -threads $(NUM_THREADS) flow/picture_1v2.tcl,picture_1v2)
+	@grep -E "^picture:" $(LOGS)/picture_1v2.log
+
+release-picture: $(REPORT_DIR)/clock_tree_spares.png
 
 # ----------------------------------------------------------------------------
 # Filler, final database and GDS
@@ -344,7 +408,7 @@ ECO1_VIEWS := $(ECO1_BUILD)/views
 
 # Timing models of a release, as mode:library prefix. Release 1.0 models the
 # functional mode only, under the names that it was handed off with.
-VIEW_MODELS      := func:$(DESIGN_NAME)
+VIEW_MODELS      ?= func:$(DESIGN_NAME)
 ECO1_VIEW_MODELS := func:$(DESIGN_NAME)_func shift:$(DESIGN_NAME)_shift
 
 view_check = $(OPENROAD_PY) flow/check_views.py $(1) $(2)/final.odb $(3)
@@ -396,9 +460,13 @@ $(ECO1_VIEWS)/$(DESIGN_NAME).shift.sdc: $(ECO1_BUILD)/stamps/10_views $(ECO1_BUI
 	$(call write_views,$(ECO1_BUILD),$(SDC_ECO1_SHIFT),$(ECO1_VIEW_MODELS))
 
 # Release 1.1 is the ECO's database, so make views also builds the ECO.
+# Release 1.2's views are those of its own build folder.
 views-1v0: $(VIEWS)/$(DESIGN_NAME).shift.sdc
 views-eco1: $(ECO1_VIEWS)/$(DESIGN_NAME).shift.sdc
-views: views-1v0 views-eco1
+views-1v2:
+	$(MAKE_1V2) release-views
+release-views: $(VIEWS)/$(DESIGN_NAME).shift.sdc
+views: views-1v0 views-eco1 views-1v2
 
 # Each damaged copy of the views must fail the read-back check with the
 # expected message, and the intact copy must pass. The test reads the views
@@ -472,17 +540,28 @@ SIGNOFF_OUT      := build/signoff/$(DESIGN_NAME)
 SIGNOFF_LOG      := $(LOGS)/signoff
 ECO1_SIGNOFF_OUT := build/signoff/$(DESIGN_NAME)-eco1
 ECO1_SIGNOFF_LOG := $(ECO1_LOGS)/signoff
+SIGNOFF_OUT_1V2  := build/signoff/$(DESIGN_NAME)-1v2
+SIGNOFF_1V2_LOG  := build/signoff_1v2.log
 
+# Release 1.2 is built beside release 1.0 from the start, and signed off
+# beside ECO 1 once ECO 1's database, its frozen start, exists.
 signoff:
 	@test "$(BUILD)" = build/$(DESIGN_NAME) || { echo "[ERROR FLOW] sign-off reads build/$(DESIGN_NAME)"; exit 1; }
-	rm -rf $(BUILD) $(ECO1_BUILD)
+	rm -rf $(BUILD) $(ECO1_BUILD) $(BUILD_1V2) $(SIGNOFF_1V2_LOG)
+	@mkdir -p build
 	@failed=""; \
+	$(MAKE_1V2) release-1v2 > build/release_1v2.log 2>&1 & build_1v2=$$!; \
 	$(MAKE) --no-print-directory eco || failed="$$failed release-1.0-build"; \
 	$(MAKE) --no-print-directory signoff-checks || failed="$$failed release-1.0"; \
 	$(MAKE) --no-print-directory eco1 views-eco1 || failed="$$failed eco1-build"; \
+	wait $$build_1v2 || failed="$$failed release-1.2-build"; \
+	tail -n 5 build/release_1v2.log; \
+	$(MAKE_1V2) signoff-checks-1v2 > $(SIGNOFF_1V2_LOG) 2>&1 & checks_1v2=$$!; \
 	$(MAKE) --no-print-directory signoff-checks-eco1 || failed="$$failed eco1"; \
+	wait $$checks_1v2 || failed="$$failed release-1.2"; \
+	cat $(SIGNOFF_1V2_LOG); \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($$failed )"; exit 1; fi; \
-	echo "make signoff: PASS for release 1.0 and ECO 1"
+	echo "make signoff: PASS for release 1.0, ECO 1 and release 1.2"
 
 # Sign-off of one database and the project's own checks of it: a shift
 # simulation through every chain, the floorplan and scan targets, the
@@ -492,7 +571,8 @@ signoff:
 # $(1) configuration, $(2) build folder, $(3) sign-off output, $(4) log
 # folder, $(5) shift constraints, $(6) release, $(7) checks of its own
 define signoff_checks
-	@test "$(BUILD)" = build/$(DESIGN_NAME) || { echo "[ERROR FLOW] sign-off reads build/$(DESIGN_NAME)"; exit 1; }
+	@grep -q '^odb *= *"$(2)/final.odb"' signoff/$(1).toml \
+	  || { echo "[ERROR FLOW] signoff/$(1).toml does not sign off $(2)"; exit 1; }
 	@mkdir -p $(4)
 	@failed=""; \
 	check() { local name=$$1; shift; "$$@" > $(4)/$$name.log 2>&1 || failed="$$failed $$name"; \
@@ -532,6 +612,16 @@ signoff-checks-eco1:
 	$(call signoff_checks,$(DESIGN_NAME)_eco1,$(ECO1_BUILD),$(ECO1_SIGNOFF_OUT),$(ECO1_SIGNOFF_LOG),$(SDC_ECO1_SHIFT),eco1,\
 	  check scan_enable bash scripts/report_scan_enable.sh $(ECO1_BUILD)/final.odb; \
 	  check_fails scan_enable_1v0 "FAIL .insertion" bash scripts/report_scan_enable.sh $(BUILD)/final.odb;)
+
+# Release 1.2 adds the spare cell report and the power split, which must
+# account for the whole of sign-off's workload power.
+signoff-checks-1v2:
+	@test "$(BUILD)" = $(BUILD_1V2) || { echo "[ERROR FLOW] run as make FLOW_RELEASE=1v2 signoff-checks-1v2"; exit 1; }
+	$(call signoff_checks,$(DESIGN_NAME)_1v2,$(BUILD),$(SIGNOFF_OUT_1V2),$(LOGS)/signoff,$(SDC_SHIFT),1.2,\
+	  check scan_enable bash scripts/report_scan_enable.sh $(BUILD)/final.odb $(SDC_SHIFT); \
+	  check spares $(OPENROAD_PY) scripts/report_spares.py $(BUILD)/final.odb; \
+	  check power_split $(OPENROAD_PY) flow/report_power_split.py $(BUILD)/final.odb $(SIGNOFF_OUT_1V2) \
+	    $(REPORT_DIR)/power_split.txt;)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -591,6 +681,42 @@ flow-check-selftest: $(BUILD)/4_scan.odb
 	@$(call check_design,4_scan.odb,$(CHECKS)/sdc/moura_pse.func.sdc) > $(CHECKS)/untimed.func.log 2>&1 || true
 	@$(call check_design,4_scan.odb,$(CHECKS)/sdc/moura_pse.shift.sdc) > $(CHECKS)/untimed.shift.log 2>&1 || true
 	@$(call expect_fail,$(call untimed,$(CHECKS)/sdc/moura_pse.func.sdc,$(CHECKS)/sdc/moura_pse.shift.sdc),unconstrained,src_ready)
+
+# The power split must fail on a table without the SRAMs' rows, whose sum
+# then falls short of sign-off's total. It reads a finished sign-off run,
+# POWER_SELFTEST_OUT, and starts no build.
+POWER_SELFTEST_OUT ?= $(ECO1_SIGNOFF_OUT)
+POWER_SELFTEST_ODB ?= $(ECO1_BUILD)/final.odb
+.PHONY: power-split-selftest
+power-split-selftest:
+	@test -f $(POWER_SELFTEST_OUT)/power/instances.tsv -a -f $(POWER_SELFTEST_ODB) \
+	  || { echo "[ERROR FLOW] no sign-off power table in $(POWER_SELFTEST_OUT)"; exit 1; }
+	@rm -rf $(CHECKS)/power_split && mkdir -p $(CHECKS)/power_split/power
+	@cp $(POWER_SELFTEST_OUT)/report.json $(CHECKS)/power_split/
+	@cp $(POWER_SELFTEST_OUT)/power/clocks.log $(CHECKS)/power_split/power/
+	@grep -v $$'\tRM_IHPSG13' $(POWER_SELFTEST_OUT)/power/instances.tsv > $(CHECKS)/power_split/power/instances.tsv
+	@$(OPENROAD_PY) flow/report_power_split.py $(POWER_SELFTEST_ODB) $(POWER_SELFTEST_OUT) \
+	  $(CHECKS)/power_split_intact.txt > $(CHECKS)/power_split_intact.log 2>&1 \
+	  || { tail -n 5 $(CHECKS)/power_split_intact.log; exit 1; }
+	@echo "selftest power_split_intact: passes"
+	@$(call expect_fail,$(OPENROAD_PY) flow/report_power_split.py $(POWER_SELFTEST_ODB) $(CHECKS)/power_split \
+	  $(CHECKS)/power_split_damaged.txt,power_split_without_srams,FAIL the classes add up)
+
+# The spare cell report must fail on a copy of release 1.2's final database
+# without the cluster under the north edge's middle, which leaves cells out
+# of reach.
+.PHONY: spares-selftest
+spares-selftest:
+	@test "$(BUILD)" = $(BUILD_1V2) || { echo "[ERROR FLOW] run as make FLOW_RELEASE=1v2 spares-selftest"; exit 1; }
+	@test -f $(BUILD)/final.odb || { echo "[ERROR FLOW] spares-selftest reads $(BUILD)/final.odb"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@$(OPENROAD_PY) scripts/report_spares.py $(BUILD)/final.odb > $(CHECKS)/spares_intact.log 2>&1 \
+	  || { tail -n 5 $(CHECKS)/spares_intact.log; exit 1; }
+	@echo "selftest spares_intact: passes"
+	@$(OPENROAD_PY) scripts/report_spares_damage.py $(BUILD)/final.odb $(CHECKS)/spare_cluster_removed.odb \
+	  spare_038 > $(CHECKS)/spare_cluster_removed.damage.log 2>&1 \
+	  || { tail -n 5 $(CHECKS)/spare_cluster_removed.damage.log; exit 1; }
+	@$(call expect_fail,$(OPENROAD_PY) scripts/report_spares.py $(CHECKS)/spare_cluster_removed.odb,spares_cluster_removed,FAIL  reach)
 
 # Window against its head_ready mutant as a full proof. The selftest holds
 # head_ready at 1, which must fail the same proof at an output.

@@ -97,6 +97,7 @@ export PDN_M5_PITCH       = 30.0
 # Placement and repair
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY      = 0.62
+export REPAIR_INPUT       = 4_scan
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = Metal5
 export SLEW_MARGIN        = 20
@@ -126,6 +127,7 @@ export CTS_BALANCE_GATED    = 1
 # The flow's wire estimate is nominal at both corners, and sign-off's fast
 # corner has minimum RC, so hold is repaired with some margin.
 export CTS_HOLD_MARGIN      = 0.05
+export POST_CTS_INPUT       = 6_cts
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -4,7 +4,7 @@
 # The port budgets count from the mean clock arrival of the built tree, so
 # the constraints are read afresh once the tree exists.
 set ::clock_tree_built 1
-set stage_input 6_cts.odb
+set stage_input $::env(POST_CTS_INPUT).odb
 set stage_sdc $::env(SDC_FLOW)
 source $::env(FLOW_DIR)/load.tcl
 

@@ -1,7 +1,7 @@
 # ============================================================================
 # repair.tcl  Electrical and timing repair at both corners
 # ============================================================================
-set stage_input 4_scan.odb
+set stage_input $::env(REPAIR_INPUT).odb
 set stage_sdc $::env(SDC_FLOW)
 source $::env(FLOW_DIR)/load.tcl
 

@@ -36,6 +36,8 @@ NEW_CELL_CLASSES = [
     ("delaybuf", "clock tree"),
     ("clock_split", "clock tree"),
     ("sram_clock_buffer", "clock tree"),
+    ("clock_tree_", "clock tree"),
+    ("scan_enable_tree", "scan enable tree"),
 ]
 
 CLASS_ORDER = [
@@ -49,7 +51,9 @@ CLASS_ORDER = [
     "timing repair",
     "hold buffers",
     "clock tree",
+    "scan enable tree",
     "tie cells",
+    "spare cells",
     "taps",
     "antenna diodes",
 ]
@@ -124,13 +128,15 @@ for inst in block.getInsts():
     before = synthesized.get(name)
     if before is not None:
         seen.add(name)
-    if kind == "CORE_WELLTAP":
+    if name.startswith("spare_"):
+        group = "spare cells"
+    elif kind == "CORE_WELLTAP":
         group = "taps"
     elif kind == "CORE_ANTENNACELL":
         group = "antenna diodes"
     elif master.getName() in tie_masters:
         group = "tie cells"
-    elif before is not None and master.findMTerm("GCLK") is not None:
+    elif master.findMTerm("GCLK") is not None:
         group = "clock tree"
     elif before == master.getName():
         group = "synthesized, unchanged"

@@ -37,11 +37,12 @@ function_checks() {
     verdict "$out/report.json" build/ci-function.log
 }
 
-# ECO 1's configuration against the lock
-eco1_lock() {
-    local out=build/signoff/ci-eco1
-    signoff run signoff/moura_pse_eco1.toml --only lock --out "$out" >build/ci-eco1.log 2>&1
-    verdict "$out/report.json" build/ci-eco1.log
+# A release's configuration against the lock
+release_lock() {
+    local name="$1"
+    local out=build/signoff/ci-$name
+    signoff run signoff/moura_pse_$name.toml --only lock --out "$out" >build/ci-$name.log 2>&1
+    verdict "$out/report.json" build/ci-$name.log
 }
 
 mkdir -p build
@@ -53,8 +54,9 @@ step model python3 -m pytest -q tests/test_model.py
 # Bench, mutants and lock
 step function function_checks
 
-# ECO 1's configuration
-step eco1_lock eco1_lock
+# ECO 1's and release 1.2's configurations
+step eco1_lock release_lock eco1
+step release_1v2_lock release_lock 1v2
 
 # Four-state check of the control outputs after reset
 step x_check bash tb/run_x_check.sh

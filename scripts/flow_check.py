@@ -201,7 +201,11 @@ for item in env("SCAN_CHAINS").split():
     clock, count = item.split(":")
     expected += [clock] * int(count)
 
-flops = {inst.getName(): inst for inst in block.getInsts() if is_scan_flop(inst)}
+# Spare flops stand outside the chains with every input tied, so they are
+# left out where a release places them.
+spare_prefix = os.environ.get("SPARE_PREFIX")
+flops = {inst.getName(): inst for inst in block.getInsts()
+         if is_scan_flop(inst) and not (spare_prefix and inst.getName().startswith(spare_prefix + "_"))}
 enabled = sum(clock_source(inst.findITerm("SCE")) == env("SCAN_ENABLE") for inst in flops.values())
 check(enabled == len(flops), "scan enable", f"{enabled} of {len(flops)} scan flops' SCE from {env('SCAN_ENABLE')}")
 

@@ -2,7 +2,7 @@
 # ============================================================================
 # report_scan_enable.sh  Scan enable tree timing and targets
 # ============================================================================
-# Usage: scripts/report_scan_enable.sh DATABASE
+# Usage: scripts/report_scan_enable.sh DATABASE [SHIFT_SDC]
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -30,7 +30,9 @@ settings:
 EOF
 ) || fail "flow/config.mk and flow/eco1.mk do not give the settings"
 eval "$settings"
-for sdc in "$SDC_FLOW" "$SDC_ECO1_SHIFT"; do
+# Release 1.1's shift constraints unless a release names its own
+shift_sdc="${2:-$SDC_ECO1_SHIFT}"
+for sdc in "$SDC_FLOW" "$shift_sdc"; do
   [ -f "$sdc" ] || fail "$sdc does not exist"
 done
 
@@ -48,7 +50,7 @@ mode_of() {
 }
 
 for corner in $corners; do
-  for sdc in "$SDC_ECO1_SHIFT" "$SDC_FLOW"; do
+  for sdc in "$shift_sdc" "$SDC_FLOW"; do
     report="$reports/scan_enable_$(mode_of "$sdc")_$corner.txt"
     log="${report%.txt}.log"
     rm -f "$report"
@@ -91,7 +93,7 @@ read_figures() {
   fi
 }
 
-shift_mode=$(mode_of "$SDC_ECO1_SHIFT")
+shift_mode=$(mode_of "$shift_sdc")
 func_mode=$(mode_of "$SDC_FLOW")
 for corner in $corners; do
   read_figures "$shift_mode" "$corner" $shift_keys

@@ -85,13 +85,19 @@ lengths=$(awk '
   }' "$chains") || fail "$chains: $lengths"
 stitched=$(awk '/^chain /{total += $6} END{print total + 0}' "$chains")
 
-# Full scan: every flop and latch of the netlist is a scan flop in a chain
-scan_flops=$(grep -cE '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist")
+# Full scan: every flop and latch of the netlist is a scan flop in a chain.
+# Spare flops, where a release places them, stand outside the chains with
+# every input tied, and are counted apart.
+spare_flops=0
+if [ -n "${SPARE_PREFIX:-}" ]; then
+  spare_flops=$(grep -cE "^ *sg13g2_sdf[a-z0-9_]* ${SPARE_PREFIX}_" "$netlist")
+fi
+scan_flops=$(( $(grep -cE '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist") - spare_flops ))
 other_storage=$(grep -cE '^ *sg13g2_(df|dl[hl])[a-z0-9_]* ' "$netlist")
 if [ "$scan_flops" -ne "$stitched" ] || [ "$other_storage" -ne 0 ]; then
   fail "netlist has $scan_flops scan flops and $other_storage other flops or latches, chains hold $stitched"
 fi
-echo "full scan: $scan_flops scan flops, all $stitched in the chains"
+echo "full scan: $scan_flops scan flops, all $stitched in the chains, and $spare_flops spare flops"
 
 # ----------------------------------------------------------------------------
 # Cell models
