@@ -22,7 +22,9 @@ set_input_delay {*}$ring -min 0.0 -add_delay [get_ports scan_en]
 
 # With a delay against both clocks, every SE pin also starts a path from the
 # other clock, which the configuration crossing's maximum delay and hold
-# false path then cover. That adds each of the 7,029 SE pins twice to the
-# excepted endpoints (6,672 in the core, 357 in the ring). The pins are
-# still timed for setup and hold against their own clock, and the crossing's
-# 50 ns bound is looser than the 30 ns that their own budget leaves.
+# false path then cover. That adds each SE pin twice to the excepted
+# endpoints: 20,598 in release 1.1 against 6,540 in release 1.0, with 7,029
+# SE pins, and 20,908 in release 1.2, whose 7,180 include the cloned clock
+# gates. The pins are still timed for setup and hold against their own
+# clock, and the crossing's 50 ns bound is looser than the 30 ns that their
+# own budget leaves.

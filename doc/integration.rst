@@ -26,7 +26,8 @@ the extracted parasitics of S6.
 
 Release 1.1 is release 1.0 with ECO 1, which replaces the scan enable's
 repeater chains with a buffer tree and times ``scan_en`` in shift mode
-(sections 8.1 and 8.2). Its pins, outline, supply straps, clock tree and
+(sections 8.1 and 8.2). Release 1.2 is a full rebuild for lower power with
+the same pins and outline, and section 11 gives what changes with it. Its pins, outline, supply straps, clock tree and
 functional port budgets are those of release 1.0. Its figures come from run
 C1, ECO 1 on the database of S6, whose final database run S7b rebuilt byte
 for byte from a clean checkout.
@@ -413,12 +414,12 @@ The following is not covered by the block's sign-off or by these notes:
   up to 92 deep, whose delay no check measures, because its paths are false in
   the flow and constant at sign-off. With release 1.0 the tester must leave
   ``scan_en`` time to settle before the next clock edge after it changes.
-- In release 1.1, capture at the shift frequency is timed, because its shift
-  mode leaves ``scan_en`` free at 20 MHz. Capture at the functional frequency
-  (at-speed capture at 117.5 MHz) is not timed, nor is ``scan_en`` against the
-  8.51 ns period.
+- In releases 1.1 and 1.2, capture at the shift frequency is timed, because
+  their shift mode leaves ``scan_en`` free at 20 MHz. Capture at the
+  functional frequency (at-speed capture at 117.5 MHz) is not timed, nor is
+  ``scan_en`` against the 8.51 ns period.
 - The reset paths through the test-mode bypass are bounded by the
-  maximum-delay budgets of section 7 only, in both releases.
+  maximum-delay budgets of section 7 only, in every release.
 - The SRAM macros' BIST ports are tied inactive inside the block, so memory
   test has no access at the block's pins, and the macros are in no chain.
 - The IR drop of the chip grid up to the block's TopMetal1 straps is not
@@ -428,6 +429,130 @@ The following is not covered by the block's sign-off or by these notes:
   ``scan_en`` and ``test_mode`` carry no arcs, and the resets only their
   setup arcs from the maximum-delay budgets of section 7, with no removal
   arcs. Shift mode is timed flat from ``moura_pse.v``, the SPEF files and
-  ``moura_pse.shift.sdc``. Release 1.1 adds the shift models of section 9,
-  and its functional models have the same limits.
+  ``moura_pse.shift.sdc``. Releases 1.1 and 1.2 add the shift models of
+  section 9, and their functional models have the same limits.
+- The spare cells of release 1.2 have been placed and checked for reach, but
+  no change has been made with them.
 - The fast corner's SRAM timing rests on the macros' -55 C view.
+
+11. Release 1.2
+===============
+
+Release 1.2 is a full rebuild of the same RTL for lower power, and the chip
+can take it in place of release 1.1. Its pins, pin order, outline and supply
+straps are those of release 1.1, which sign-off's frozen check confirms
+against release 1.1's final database, and the port budgets, clocks, resets,
+modes and scan chains of sections 2 to 8 are unchanged. Its figures come from
+run R2, the whole build of release 1.2 at 6 threads, and its sign-off with
+``--record``. The rest of this section gives what changes for the chip.
+
+11.1 Clock insertion delay
+--------------------------
+
+The clock tree is built from the sinks with every register nine cells below
+the pin and no delay chains (specification, section 4.6), so the insertion
+delay is about 1 ns shorter than in releases 1.0 and 1.1. The chip's tree
+must balance its interface flops to the figures of the following table, from
+the final stage's clock report on the extracted layout of R2.
+
+============ ========== ============ ============ ============ ==========
+Clock        Corner     Least        Mean         Most         Skew
+============ ========== ============ ============ ============ ==========
+``clk``      slow       1.533 ns     1.875 ns     2.147 ns     0.452 ns
+``clk``      typical    0.962 ns     1.172 ns     1.333 ns     0.269 ns
+``clk``      fast       0.620 ns     0.743 ns     0.842 ns     0.157 ns
+``ring_clk`` slow       0.879 ns     1.057 ns     1.149 ns     0.177 ns
+``ring_clk`` typical    0.540 ns     0.653 ns     0.710 ns     0.113 ns
+``ring_clk`` fast       0.339 ns     0.409 ns     0.444 ns     0.069 ns
+============ ========== ============ ============ ============ ==========
+
+The register clock pins see at most 115 ps of slew at the typical corner,
+and the port registers lie within 0.261 ns of the mean arrival. The Liberty
+views of release 1.2 carry the new insertion delay in their arcs.
+
+11.2 Power and IR drop
+----------------------
+
+On the workload, release 1.2 draws 27.58 mW at the typical corner, of which
+5.73 mW is the clock network, against 35.29 and 13.29 mW for release 1.1
+(run records power_1v1.rst and power_1v2.rst). The static drop of the
+block's own grid is 0.076% (0.91 mV) on the workload, with every TopMetal1
+pin shape held at the ideal supply. The share of section 6 is unchanged.
+
+11.3 Scan enable
+----------------
+
+The flow of release 1.2 times ``scan_en`` at the shift period and builds its
+buffer tree itself, with the levels and bounds of ECO 1, once the clock tree
+exists. The tree reaches 7,180 loads, the 7,029 of release 1.1 and the test
+enables of the 151 clock gates that the clock tree stage cloned, through
+five levels and 1,029 buffers. The chip's timing of ``scan_en`` is that of
+section 8.2. The figures of the project's scan enable report on the
+extracted layout of R2 are given in the following table.
+
+========== ============== ============== ============== ===========================
+Corner     Least          Most           Worst slew     Slack at the SE pins,
+                                                        setup and hold
+========== ============== ============== ============== ===========================
+slow       1.295 ns       1.584 ns       0.254 ns       +26.072 ns, +1.069 ns
+typical    0.850 ns       1.062 ns       0.166 ns       +27.474 ns, +0.704 ns
+fast       0.561 ns       0.706 ns       0.102 ns       +28.356 ns, +0.464 ns
+========== ============== ============== ============== ===========================
+
+11.4 Spare cells
+----------------
+
+Release 1.2 holds 75 clusters of spare cells for a metal-only change, in
+three rows over the core. Each holds two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one each of ``sg13g2_buf_1``,
+``sg13g2_mux2_1``, ``sg13g2_a21oi_1`` and ``sg13g2_sdfrbpq_1``, and three
+``sg13g2_tielo`` that tie every input low, the flop's clock and reset
+included. That is 750 cells and 225 tie cells, 11,975 um2 in all. The gates
+and ties are marked dont_touch, and the flops are not, because the clock
+tree stage stops on a dont_touch flop. Every standard cell lies within
+138.7 um of a cluster's centre, against the target of 150 um. A change must
+clear a spare's dont_touch and untie its inputs first. The instances are
+named ``spare_NNN_<cell>_<n>``, and the clusters' centres are given in the
+following table.
+
+=========== ========= =========  =========== ========= =========  =========== ========= =========
+Cluster         x, um     y, um  Cluster         x, um     y, um  Cluster         x, um     y, um
+=========== ========= =========  =========== ========= =========  =========== ========= =========
+``000``         73.96    130.99  ``025``      1,126.74    375.82  ``050``      2,182.74    621.81
+``001``         72.30    375.53  ``026``      1,126.86    618.90  ``051``      2,313.38    247.01
+``002``         73.26    614.25  ``027``      1,259.45    241.77  ``052``      2,314.74    372.62
+``003``        166.60    130.99  ``028``      1,259.30    375.82  ``053``      2,315.30    620.65
+``004``        205.48    376.98  ``029``      1,259.41    619.19  ``054``      2,444.53    246.72
+``005``        204.33    614.25  ``030``      1,389.16    246.72  ``055``      2,444.31    375.24
+``006``        337.40    246.72  ``031``      1,390.15    375.53  ``056``      2,445.64    622.97
+``007``        336.44    376.69  ``032``      1,388.12    620.94  ``057``      2,577.53    247.59
+``008``        337.40    614.25  ``033``      1,522.89    373.20  ``058``      2,576.79    376.11
+``009``        469.07    242.94  ``034``      1,522.93    622.10  ``059``      2,577.56    621.52
+``010``        467.56    373.49  ``035``      1,600.91    128.96  ``060``      2,709.82    244.97
+``011``        467.67    622.10  ``036``      1,653.93    128.37  ``061``      2,708.64    374.66
+``012``        597.93    242.65  ``037``      1,652.86    376.11  ``062``      2,708.42    618.61
+``013``        598.56    377.27  ``038``      1,653.19    621.81  ``063``      2,840.27    242.07
+``014``        600.37    621.52  ``039``      1,708.80    132.74  ``064``      2,841.16    378.73
+``015``        732.33    247.30  ``040``      1,786.01    376.11  ``065``      2,840.86    620.94
+``016``        732.37    376.69  ``041``      1,786.23    623.85  ``066``      2,972.34    247.59
+``017``        730.86    621.23  ``042``      1,918.97    247.59  ``067``      2,972.53    374.66
+``018``        863.78    246.72  ``043``      1,918.56    375.53  ``068``      2,972.31    621.81
+``019``        863.56    374.37  ``044``      1,918.08    627.04  ``069``      3,104.23    377.85
+``020``        862.12    621.52  ``045``      2,050.30    242.07  ``070``      3,105.64    620.65
+``021``        994.19    246.72  ``046``      2,050.08    379.60  ``071``      3,142.60    130.99
+``022``        994.86    379.02  ``047``      2,050.97    623.55  ``072``      3,235.24    130.99
+``023``        994.26    622.68  ``048``      2,184.11    247.88  ``073``      3,237.49    376.40
+``024``      1,127.00    246.72  ``049``      2,182.45    376.98  ``074``      3,235.57    622.10
+=========== ========= =========  =========== ========= =========  =========== ========= =========
+
+Constant inputs share their tie cells, at most eight loads within 30 um of
+each, so the block holds 809 tie cells in place of 5,135.
+
+11.5 Views
+----------
+
+The views of release 1.2 are written by ``make views`` into
+``build/moura_pse_1v2/views``, the same set as release 1.1's, with Liberty of
+both modes at each corner. Its LEF and Liberty files are committed under
+``views/`` with the prefix ``moura_pse_1v2``, and its sign-off configuration
+compares them with its build.

@@ -408,7 +408,10 @@ From release 1.1 on, the ``shift`` mode leaves ``scan_en`` free, with 40% of
 the shift period against each clock, so that shift and capture at 20 MHz are
 timed at every scan flop and clock gate. Its loads are reached through a
 buffer tree of five levels with at most 1.6 ns of insertion at the slow
-corner, built by ECO 1 (integration notes, section 8.1).
+corner, built by ECO 1 (integration notes, section 8.1). Release 1.2's flow
+builds the same tree itself once the clock tree exists, and times
+``scan_en`` against both clocks at the shift period in place of release
+1.0's false path (integration notes, section 11.3).
 
 4.4 Clock gating and wrappers
 -----------------------------
@@ -454,6 +457,56 @@ Figure                     Slow         Typical      Fast
 ``ring_clk`` mean latency  1.341 ns     0.846 ns     0.554 ns
 Register clock pin slew    218 ps       145 ps       97 ps
 ========================== ============ ============ ============
+
+4.6 Clock tree of release 1.2
+-----------------------------
+
+Release 1.2 builds its tree from the sinks with the flow's own stage
+(``flow/clock_tree.py``), in place of the tree builder, whose H-tree for each
+gated net and delay chains at the root took 38% of release 1.1's power
+(run record power_1v1.rst). Every register sits below the same chain of
+cells, so that latency is balanced by structure and no delay chain is
+needed. The chain is given in the following table, with the settings of
+``flow/release_1v2.mk``.
+
+=========== =================================== ========================== =====================
+Level       Place                               Cells, smallest first      Fanout and span
+=========== =================================== ========================== =====================
+Root        centre of the core                  ``sg13g2_buf_16``          2
+H-tree 1-3  centres of halves, split along the  ``sg13g2_buf_8``, 16       2
+            longer side                                                    
+Tap         centres of 16 regions of 412 x      ``sg13g2_buf_4`` to 16     8 local buffers
+            367 um                                                         
+Local       centroid of its sinks               ``sg13g2_buf_4`` to 16     8 gates or stand-ins
+Gate        beside its trunk buffer             ``sg13g2_slgcp_1``         1
+Stand-in    beside its trunk buffer, for the    ``sg13g2_buf_2``, 4        1
+            ungated registers                                              
+Trunk       centroid of its leaves              ``sg13g2_buf_2`` to 8      8 leaves within 400 um
+Leaf        centroid of its registers           ``sg13g2_buf_2`` to 8      8 registers within
+                                                                           180 um
+=========== =================================== ========================== =====================
+
+Spans are half-perimeters of the bounding box. Liberty limits every pin to a
+fanout of 8, so a gate whose registers need more than eight leaves is cloned,
+one clone for each further trunk, with the same enable and test enable. The
+clones' test enables are loads of ``scan_en``, so its tree is built after
+the clock tree. Each
+gate is moved beside its trunk buffer, because its output is weak. The ring
+clock has no H-tree, and its root sits at the centre of its sinks.
+
+Each buffer starts as the smallest cell of its level and is upsized while the
+slew at its loads exceeds the level's target at the slow corner with
+placement parasitics: 160 ps at the register clock pins, 120 ps elsewhere.
+The register pins must see at most 140 ps at the typical corner, which is
+sign-off's 150 ps less a margin of 10 ps. The slow corner's slew is about 1.5
+times the typical one, and the routed estimate about 1.15 times the placement
+estimate, so 160 ps at placement gives about 124 ps at the typical corner.
+
+The SRAM clock buffers hang on the H-tree's third level, one above the taps.
+An SRAM is then one buffer below that net and its registers five cells, so
+the SRAM is clocked about four cell delays ahead, because its inputs need
+0.74 to 1.02 ns of hold at the slow corner. The read path gains the same
+margin.
 
 5. Timing budgets
 =================

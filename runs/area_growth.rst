@@ -230,3 +230,28 @@ buffers hold 84,386 um2 against 110,815 um2 in S4, the hold buffers number
 1,558,923 um2. The leaf setting reached only the ungated registers' clusters,
 so most of the leaf saving estimated above is still open. The tie cells were
 left as they are.
+
+9. Release 1.2
+==============
+
+Release 1.2 takes the savings left open above. The area report of run R2's
+final database (``make FLOW_RELEASE=1v2 area-report``, excerpt in
+``runs/reports/area_1v2.txt``) gives the classes that changed in the
+following table, against release 1.0, whose tree and tie cells release 1.1
+keeps. The tree buffers of release 1.0 are those of S5 above, and its other
+figures those of S6.
+
+=========================== ============ ============ =====================================
+Class                       1.0          R2           Change
+=========================== ============ ============ =====================================
+Clock tree buffers, um2     84,386       19,372       tree from the sinks, no delay chains
+Clock gates, cells          135          286          151 clones, 8,822 um2 in all
+Hold buffers, cells         591          167          repaired on the new tree
+Tie cells, um2              37,268       5,871        809 shared ties for 5,135
+Scan enable tree, um2       chains       10,277       1,029 buffers in the flow
+Spare cells, um2            0            11,975       75 clusters of 13 cells
+Standard cells, um2         -            788,273      32.65% of the core, filler aside
+=========================== ============ ============ =====================================
+
+The spare cells are 1.5% of the standard-cell area, and they are counted
+in it. Their leakage is below 0.001 mW.

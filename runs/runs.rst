@@ -44,13 +44,23 @@ S6    8ae4fff    6       GDS, ECO,    +0.094   0.000     +0.047  0         0    
 C1    working    6       ECO 1 on S6, +0.077   0.000     +0.046  -         0         35,667   600,889   3,292.80 x 733.32
       tree               signed off
 S7    1a7d3fc    6       1.0 signed   +0.094   0.000     +0.047  0         0         35,667   600,889   3,292.80 x 733.32
-                         off; ECO 1   -0.284   -2.84     -0.030  -         0
+                         off; ECO 1   -0.284   -2.84     -0.030  n/a       0
                          failed
 S7b   1d5a6e8    6       ECO 1 on S7, +0.077   0.000     +0.046  -         0         35,667   600,889   3,292.80 x 733.32
                          signed off
 S8    1d5a6e8    6       1.0 and      +0.094   0.000     +0.047  0         0         35,667   600,889   3,292.80 x 733.32
-                         ECO 1        +0.077   0.000     +0.046  -         0
+                         ECO 1        +0.077   0.000     +0.046  n/a       0
                          signed off
+T3    working    6       1.2 clock    -         -        -       -         -         35,667   600,889   3,292.80 x 733.32
+      tree               tree stage
+                         on S8
+T4    working    6       1.2 clock    +0.032   0.000     +0.051  0         -         35,667   600,889   3,292.80 x 733.32
+      tree               tree on S8,
+                         global route
+R1    working    6       1.2, GDS     +0.316   0.000     +0.053  0         0         35,667   600,889   3,292.80 x 733.32
+      tree
+R2    working    6       1.2, GDS,    +0.231   0.000     +0.051  0         0         35,667   600,889   3,292.80 x 733.32
+      tree               signed off
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -76,8 +86,17 @@ its build (signoff_s6.rst). The release run on S6's build at commit
 c5868e7 ended SIGNOFF PASS with nothing pending (release_1_0.rst).
 C1 ran ECO 1, the scan enable tree, on a copy of S6's build, and its sign-off
 run with ``--record`` wrote the first record of the ECO's configuration
-(eco1_scan_enable.rst). Its overflow is blank because the incremental global
-route prints no report.
+(eco1_scan_enable.rst). Its overflow is blank, and n/a in the ECO 1 lines of
+S7 and S8, because the incremental global route prints no report.
+T3 and T4 tried release 1.2's clock tree stage on S8's placed database
+(5_place of release 1.0), T3 through the tree stage alone with several
+settings and T4 with the chosen ones through global route, at 4 threads.
+R1 and R2 are whole builds of release 1.2 at 6 threads on the working tree
+above commit fbe7cc8. R1 built the scan enable tree before repair, and R2
+after the clock tree, which is the flow as committed. R2's sign-off with
+``--record`` wrote the first record of release 1.2's configuration, and R1's
+sign-off was stopped during DRC when R2 replaced it (power_1v2.rst). Their
+slack is the final stage's, on its extracted parasitics.
 S7 was ``make signoff`` of both releases from a clean checkout. Release 1.0
 passed with S6's figures, and ECO 1 failed because its sub-make rebuilt
 release 1.0's final database without the ECO stage's sizing

@@ -33,6 +33,40 @@ moura_pse,synth_cells,35742
 moura_pse,throughput_margin,1.03392
 moura_pse,timed_endpoints,34304
 moura_pse,wire_length_um,2.37403e+06
+moura_pse-1v2,bench_magnify_excess_stalls,0
+moura_pse-1v2,bench_multistrip_cycles,4805
+moura_pse-1v2,bench_multistrip_first_strip_wait,1036
+moura_pse-1v2,bench_multistrip_groups,4672
+moura_pse-1v2,bench_multistrip_groups_per_cycle,0.9723
+moura_pse-1v2,bench_multistrip_other_excess_stalls,0
+moura_pse-1v2,bench_multistrip_strip_start_stalls,0
+moura_pse-1v2,bench_multistrip_strips,4
+moura_pse-1v2,bench_stripes_cycles,2518
+moura_pse-1v2,bench_stripes_first_strip_wait,1036
+moura_pse-1v2,bench_stripes_groups,2448
+moura_pse-1v2,bench_stripes_groups_per_cycle,0.9722
+moura_pse-1v2,bench_stripes_other_excess_stalls,0
+moura_pse-1v2,bench_stripes_strip_start_stalls,0
+moura_pse-1v2,bench_stripes_strips,2
+moura_pse-1v2,bench_workload_crossings,47
+moura_pse-1v2,bench_workload_cycles,4127
+moura_pse-1v2,bench_workload_excess_stalls,0
+moura_pse-1v2,bench_workload_groups,4032
+moura_pse-1v2,cell_area_um2,788273
+moura_pse-1v2,core_area_um2,2.41468e+06
+moura_pse-1v2,die_area_um2,2.5046e+06
+moura_pse-1v2,excepted_endpoints,20908
+moura_pse-1v2,exceptions,12
+moura_pse-1v2,groups_per_cycle,0.976981
+moura_pse-1v2,hold_slack_ns,0.06436
+moura_pse-1v2,max_delays_ns,58.51
+moura_pse-1v2,period_ns,8.51
+moura_pse-1v2,power_mw,27.5765
+moura_pse-1v2,setup_slack_ns,0.231637
+moura_pse-1v2,synth_cells,35742
+moura_pse-1v2,throughput_margin,1.03392
+moura_pse-1v2,timed_endpoints,41786
+moura_pse-1v2,wire_length_um,2.36523e+06
 moura_pse-eco1,bench_magnify_excess_stalls,0
 moura_pse-eco1,bench_multistrip_cycles,4805
 moura_pse-eco1,bench_multistrip_first_strip_wait,1036

@@ -89,6 +89,52 @@ The scan enable figures are those of `scripts/report_scan_enable.sh`, which
 `make signoff` runs on the ECO's database, where it must pass, and on release
 1.0's, where it must fail.
 
+## Release 1.2: power recovery
+
+Release 1.2 (`make release-1v2`) rebuilds the same RTL in
+`build/moura_pse_1v2` with the settings of `flow/release_1v2.mk`, so that the
+chip can take it in place of release 1.1 with the same pins and outline. Its
+clock tree is built from the sinks by the flow's own stage: every register
+sits nine cells below the pin, with the smallest cell that meets each
+level's slew, 151 clock gates cloned where their registers need more than
+eight leaves, and no delay chains (specification, section 4.6). The flow
+times `scan_en` at the shift period in place of release 1.0's false path and
+builds its tree after the clock tree. Constant loads share their tie cells
+(809 in place of 5,135), and 75 clusters of spare cells lie within 150 um of
+every cell (integration notes, section 11). The power account of release 1.1
+and the savings are in `runs/power_1v1.rst` and `runs/power_1v2.rst`.
+
+![Release 1.2, clock tree and spare cells, run R2](runs/moura_pse_1v2.png)
+
+The picture is the routed layout of run R2 with the clock tree's H-tree
+(green), local (yellow), gate (cyan) and branch nets (magenta), the leaf
+nets left out, and the spare cells in blue. Release 1.2's targets against
+its figures are given in the following table.
+
+| Target | Requirement | Release 1.1 (S8) | Release 1.2 (R2) |
+|---|---|---|---|
+| Workload power, typical corner | at most 32.0 mW | 35.29 mW | 27.58 mW |
+| Clock network power | at most 10.0 mW | 13.29 mW | 5.73 mW |
+| Functional setup and hold, slow and fast | not below zero | +0.077, +0.046 ns | +0.232, +0.064 ns |
+| Shift setup and hold at 20 MHz | not below zero | +24.986, +0.046 ns | +25.284, +0.064 ns |
+| Register clock pin slew, typical | at most 140 ps | 146 ps | 115 ps |
+| Port registers against the mean clock arrival | within 500 ps | within 0.178 ns (S6) | within 0.261 ns |
+| `clk` insertion, mean, slow / typical / fast | balanced by the chip | 2.861 / 1.793 / 1.178 ns | 1.875 / 1.172 / 0.743 ns |
+| `clk` skew, slow / typical / fast | reported | 0.380 / 0.231 / 0.167 ns | 0.452 / 0.269 / 0.157 ns |
+| Scan enable insertion, slow | at most 5.0 ns | 1.583 ns | 1.584 ns |
+| Scan enable hold at the SE pins, fast | met | +0.418 ns | +0.464 ns |
+| Window-advance loop, slow | reported against 1.0's +0.153 ns | +0.130 ns | +0.629 ns |
+| Spare cells, reach | every cell within 150 um | none | 75 clusters, 138.7 um |
+| Static IR drop | 3% per rail | 0.071% | 0.076% (0.91 mV) |
+| Die, pins, outline | release 1.1's | - | unchanged (frozen check) |
+| DRC, LVS, antennas | clean | clean | clean |
+
+The power, timing, IR, port and DRC figures are sign-off's on R2's build
+(run with `--record`, SIGNOFF PASS, 31 checks, the first record of release
+1.2's configuration). The scan enable, spare cell, window-loop and clock
+figures are those of the project's own scripts, which `make signoff` runs
+on release 1.2's database, and which all passed on R2's.
+
 ## Hand-off views
 
 `make views` writes the views of release 1.0 from the final database into
@@ -129,9 +175,8 @@ window-advance loop report and the clock reports pass on its database.
 Open, and stated where it matters:
 
 - Release 1.0's scan enable stays untimed, because its flow declares every
-  path from `scan_en` and `test_mode` false, and that flow is frozen so that
-  release 1.0 rebuilds exactly. The next full rebuild of the block must time
-  `scan_en` as ECO 1's shift constraints do.
+  path from `scan_en` and `test_mode` false when release 1.0's settings are
+  in force, so that release 1.0 rebuilds exactly. Release 1.2's flow times it.
 - Capture at the functional frequency (at-speed capture) is not timed in
   either release, and the SRAM BIST ports are tied off
   (`doc/integration.rst`, section 10).
@@ -147,9 +192,25 @@ Open, and stated where it matters:
 - The IR figure holds every TopMetal1 strap at the ideal supply. The block
   takes 0.5% of the 3% and leaves 2.5% to the chip grid, a share that
   sign-off cannot check (`doc/integration.rst`, section 6).
-- Part of the clock tree is still built from `sg13g2_buf_16`, and tie cells
-  are placed one for each load (`runs/area_growth.rst`). Neither is needed
-  for closure, and no run has tried the smaller forms.
+- Releases 1.0 and 1.1 keep their tree of `sg13g2_buf_16` and their tie
+  cell for each load, since they must rebuild exactly. Release 1.2 replaces
+  both.
+- Release 1.2's clock tree is balanced by structure, not by measured delay,
+  and its skew is 0.452 ns at the slow corner against release 1.1's 0.380 ns.
+  The trunk level, one buffer over up to eight leaves across 400 um, gives
+  most of it.
+- The power figures rest on the SRAMs' Liberty power tables and the
+  workload's activity from sign-off's own simulation. The registers' own
+  12.7 mW and the SRAMs' 3.4 mW are unchanged by release 1.2. An RTL change
+  could lower them (register enables on data that holds still, SRAM enables
+  on idle cycles), and is left to a later release, since the RTL is frozen
+  for releases 1.0 to 1.2.
+- The scan enable tree stage of release 1.2 repeats about 100 lines of ECO
+  1's script, its repeater removal and clustering (`flow/scan_enable_tree.py`
+  against `flow/eco1_scan_enable.py`, as the duplicates tool lists them),
+  because ECO 1's script stays as it is for release 1.1 to rebuild exactly.
+- The spare cells have been placed and checked for reach, and no change has
+  been made with them yet.
 - Mutant 7 (the fetch controller's `last_top`) is caught by the `backtrack`
   run through its random sink stalls, and a different random sequence can
   turn its mismatches into a hang, which still counts as caught.
@@ -199,10 +260,14 @@ function checks (lock, design, bench, coverage, mutants), the four-state
 check, and the flow through global placement and scan stitching with the
 floorplan, scan and constraint checks and the early sign-off. `make place`
 builds the placed database in `build/moura_pse`, `make final` the routed one
-and the GDS, `make eco1` ECO 1 on release 1.0's final database, `make views`
-the hand-off views of both releases, and `make signoff` rebuilds everything,
-both ECOs included, and runs the whole sign-off of release 1.0 and then of
-ECO 1, each with the project's own scripts. `make proofs` runs the formal proof of section 7.4 of the
+and the GDS, `make eco1` ECO 1 on release 1.0's final database,
+`make release-1v2` release 1.2 with its views and picture in
+`build/moura_pse_1v2` (the flow's targets build it with `FLOW_RELEASE=1v2`),
+`make views` the hand-off views of all three releases, and `make signoff`
+rebuilds everything, both ECOs included, and runs the whole sign-off of
+release 1.0, ECO 1 and release 1.2, each with the project's own scripts.
+Release 1.2 is built beside release 1.0 at 6 threads and signed off beside
+ECO 1. `make proofs` runs the formal proof of section 7.4 of the
 specification, and `make area-report` and `make pin-report` read the final
 database.
 
@@ -225,5 +290,5 @@ IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform files in
 | `constraints/` | SDC by mode |
 | `flow/`, `Makefile` | Flow stages and settings |
 | `views/` | Committed LEF and Liberty views |
-| `signoff/` | Sign-off configurations of release 1.0 and ECO 1, and locked limits |
+| `signoff/` | Sign-off configurations of releases 1.0, 1.1 (ECO 1) and 1.2, and locked limits |
 | `runs/` | Run table, run records, layout picture, report excerpts |
