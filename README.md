@@ -89,7 +89,7 @@ The scan enable figures are those of `scripts/report_scan_enable.sh`, which
 `make signoff` runs on the ECO's database, where it must pass, and on release
 1.0's, where it must fail.
 
-## Release 1.2: power recovery
+## Power recovery and release 1.2
 
 Release 1.2 (`make release-1v2`) rebuilds the same RTL in
 `build/moura_pse_1v2` with the settings of `flow/release_1v2.mk`, so that the
@@ -138,22 +138,26 @@ on release 1.2's database, and which all passed on R2's.
 ## Hand-off views
 
 `make views` writes the views of release 1.0 from the final database into
-`build/moura_pse/views`, and those of release 1.1 from the ECO's database
-into `build/moura_pse_eco1/views`. It reads each set back, failing on a
-missing port, a pin off its edge or layer, a supply pin off the TopMetal1
-straps, any shape on TopMetal2, a layout stream cut short, a corner mix-up, a
-shift model without its scan arcs or a constraint name that matches nothing.
+`build/moura_pse/views`, those of release 1.1 from the ECO's database into
+`build/moura_pse_eco1/views`, and those of release 1.2 into
+`build/moura_pse_1v2/views`. It reads each set back, failing on a missing
+port, a pin off its edge or layer, a supply pin off the TopMetal1 straps, any
+shape on TopMetal2, a layout stream cut short, a corner mix-up, a shift model
+without its scan arcs or a constraint name that matches nothing.
 `make views-selftest` shows it failing on sixteen damaged copies of release
-1.0's views, and with `SELFTEST_BUILD=build/moura_pse_eco1` on twenty of
-release 1.1's. The integrator receives the GDS, the LEF abstract, Liberty at
-the slow, typical and fast corners (for release 1.1, of both the `func` and
-`shift` modes), the final netlist with and without supply pins, SPEF at the
-three corners and the `func` and `shift` constraints. The LEF and the Liberty
-files are also committed under `views/`, release 1.0's from run S6's build and
-release 1.1's with the prefix `moura_pse_1v1`, and sign-off compares them with
-every build. The integration notes (`doc/integration.rst`) give the pins, the
-supply straps, the port budgets, the clocks and resets, the scan chains and
-what is not covered.
+1.0's views, with `SELFTEST_BUILD=build/moura_pse_eco1` on twenty of release
+1.1's, and as `make FLOW_RELEASE=1v2 views-selftest` on twenty of release
+1.2's (all twenty failed as expected on R2's views). The integrator receives
+the GDS, the LEF abstract, Liberty at the slow, typical and fast corners (for
+releases 1.1 and 1.2, of both the `func` and `shift` modes), the final
+netlist with and without supply pins, SPEF at the three corners and the
+`func` and `shift` constraints. The LEF and the Liberty files are also
+committed under `views/`, release 1.0's from run S6's build, release 1.1's
+with the prefix `moura_pse_1v1` and release 1.2's with the prefix
+`moura_pse_1v2` from R2's build, and sign-off compares them with every build.
+The integration notes (`doc/integration.rst`) give the pins, the supply
+straps, the port budgets, the clocks and resets, the scan chains, what
+release 1.2 changes (section 11) and what is not covered.
 
 ## Status
 
@@ -171,6 +175,11 @@ untimed scan enable of release 1.0: its tree is built, signed off in its own
 configuration and handed off as release 1.1 with shift-mode Liberty views,
 and the scan enable report, the shift simulation, the flow check, the
 window-advance loop report and the clock reports pass on its database.
+Release 1.2 recovers 7.7 mW of workload power in a full rebuild, times the
+scan enable in its flow, shares tie cells and places spare cells, and its
+own scripts, the spare cell report and the power split among them, pass on
+its database. `make FLOW_RELEASE=1v2 spares-selftest` and
+`make power-split-selftest` show those two failing on a damaged input.
 
 Open, and stated where it matters:
 
@@ -252,6 +261,21 @@ fix, S7b passed the ECO on the same checkout (`runs/signoff_s7.rst`). Run S8,
 `make signoff: PASS for release 1.0 and ECO 1`, both SIGNOFF PASS with every
 own script passing, on databases byte for byte S6's and C1's
 (`runs/signoff_s8.rst`).
+
+## Release 1.2
+
+Release 1.2 is commit 17319bc with the layout of run R2, which `make signoff`
+rebuilt byte for byte from a clean checkout of that commit in run S9.
+`signoff run signoff/moura_pse_1v2.toml --release` on R2's build at that
+commit ended SIGNOFF PASS with nothing pending, 32 checks passed
+(`runs/release_1_2.rst`); the kit's extra DRC rules, left out of a release
+of this size, passed on the same layout in R2's sign-off. Both power goals
+are met: 27.58 mW on the workload against 32.0 mW, and 5.73 mW of clock
+power against 10.0 mW. Its views are those of `build/moura_pse_1v2/views`,
+with the committed LEF and Liberty files under `views/` named
+`moura_pse_1v2*`, and the integration notes give what changes against
+release 1.1 (section 11). Releases 1.0 and 1.1 stay buildable and signed off
+from the same checkout.
 
 ## Use
 
