@@ -444,7 +444,8 @@ straps are those of release 1.1, which sign-off's frozen check confirms
 against release 1.1's final database, and the port budgets, clocks, resets,
 modes and scan chains of sections 2 to 8 are unchanged. Its figures come from
 run R2, the whole build of release 1.2 at 6 threads, and its sign-off with
-``--record``. The rest of this section gives what changes for the chip.
+``--record``. Run S9 rebuilt R2's final database byte for byte from a clean
+checkout. The rest of this section gives what changes for the chip.
 
 11.1 Clock insertion delay
 --------------------------

@@ -61,6 +61,9 @@ R1    working    6       1.2, GDS     +0.316   0.000     +0.053  0         0    
       tree
 R2    working    6       1.2, GDS,    +0.231   0.000     +0.051  0         0         35,667   600,889   3,292.80 x 733.32
       tree               signed off
+S9    17319bc    6       1.0, ECO 1   +0.094   0.000     +0.047  0         0         35,667   600,889   3,292.80 x 733.32
+                         and 1.2      +0.077   0.000     +0.046  n/a       0
+                         signed off   +0.231   0.000     +0.051  0         0
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -96,7 +99,9 @@ above commit fbe7cc8. R1 built the scan enable tree before repair, and R2
 after the clock tree, which is the flow as committed. R2's sign-off with
 ``--record`` wrote the first record of release 1.2's configuration, and R1's
 sign-off was stopped during DRC when R2 replaced it (power_1v2.rst). Their
-slack is the final stage's, on its extracted parasitics.
+slack is the final stage's, on its extracted parasitics. S9 is ``make
+signoff`` of all three releases from a clean checkout of commit 17319bc
+(signoff_s9.rst), whose lines give 1.0, ECO 1 and 1.2 in that order.
 S7 was ``make signoff`` of both releases from a clean checkout. Release 1.0
 passed with S6's figures, and ECO 1 failed because its sub-make rebuilt
 release 1.0's final database without the ECO stage's sizing

@@ -275,7 +275,11 @@ power against 10.0 mW. Its views are those of `build/moura_pse_1v2/views`,
 with the committed LEF and Liberty files under `views/` named
 `moura_pse_1v2*`, and the integration notes give what changes against
 release 1.1 (section 11). Releases 1.0 and 1.1 stay buildable and signed off
-from the same checkout.
+from the same checkout. Run S9, `make signoff` from a clean checkout of
+commit 17319bc, ended `make signoff: PASS for release 1.0, ECO 1 and release
+1.2` in 116 minutes: all three SIGNOFF PASS (31, 32 and 32 checks), every own
+script passing, and final databases byte for byte S6's, C1's and R2's
+(`runs/signoff_s9.rst`).
 
 ## Use
 
