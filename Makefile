@@ -15,6 +15,15 @@ ifeq ($(FLOW_RELEASE),1v2)
 include flow/release_1v2.mk
 endif
 
+# The 125 MHz speed grade is release 1.2's flow at 8.0 ns, with the settings
+# of flow/release_125.mk over those of release 1.2, when FLOW_RELEASE=125 is
+# given.
+BUILD_125 := build/$(DESIGN_NAME)_125
+ifeq ($(FLOW_RELEASE),125)
+include flow/release_1v2.mk
+include flow/release_125.mk
+endif
+
 NUM_THREADS ?= 8
 BUILD       ?= build/$(DESIGN_NAME)
 STAMPS      := $(BUILD)/stamps
@@ -47,7 +56,7 @@ finish   = mv $@.tmp $@
         flow-check-selftest clean-flow FORCE cts grt route final views signoff \
         signoff-checks signoff-checks-eco1 eco views-selftest eco1 \
         views-1v0 views-eco1 eco1-except views-1v2 release-1v2 release-views signoff-checks-1v2 \
-        release-picture
+        release-picture release-125 release-picture-125 views-125 signoff-checks-125
 all: place
 FORCE:
 
@@ -309,6 +318,29 @@ $(REPORT_DIR)/clock_tree_spares.png: $(STAMPS)/picture_1v2 $(BUILD)/final.odb
 release-picture: $(REPORT_DIR)/clock_tree_spares.png
 
 # ----------------------------------------------------------------------------
+# 125 MHz speed grade
+# ----------------------------------------------------------------------------
+# Release 1.2's flow again at 8.0 ns in its own build folder, with the
+# settings of flow/release_125.mk.
+MAKE_125 := $(MAKE) --no-print-directory FLOW_RELEASE=125
+
+release-125:
+	$(MAKE_125) release-views release-picture-125
+
+# Picture of the upper clock tree and the worst setup paths at the slow corner
+PICTURE_PATHS ?= 40
+$(STAMPS)/picture_125: $(STAMPS)/9_final FORCE
+	@$(call stamp,$< flow/picture_125.tcl $(SDC_FILES),PICTURE_PATHS)
+
+$(REPORT_DIR)/worst_paths.png: $(STAMPS)/picture_125 $(BUILD)/final.odb
+	@$(call run,PICTURE_INPUT=$(BUILD)/final.odb PICTURE_SPEF=$(BUILD)/final_slow.spef PICTURE_SDC=$(SDC_FLOW) \
+	  PICTURE_OUTPUT=$@ PICTURE_PATHS=$(PICTURE_PATHS) \
+	  openroad -gui -no_init -threads $(NUM_THREADS) flow/picture_125.tcl,picture_125)
+	@grep -E "^picture:" $(LOGS)/picture_125.log
+
+release-picture-125: $(REPORT_DIR)/worst_paths.png
+
+# ----------------------------------------------------------------------------
 # Filler, final database and GDS
 # ----------------------------------------------------------------------------
 # The final database follows the ECO stage, which is part of release 1.0.
@@ -465,8 +497,10 @@ views-1v0: $(VIEWS)/$(DESIGN_NAME).shift.sdc
 views-eco1: $(ECO1_VIEWS)/$(DESIGN_NAME).shift.sdc
 views-1v2:
 	$(MAKE_1V2) release-views
+views-125:
+	$(MAKE_125) release-views
 release-views: $(VIEWS)/$(DESIGN_NAME).shift.sdc
-views: views-1v0 views-eco1 views-1v2
+views: views-1v0 views-eco1 views-1v2 views-125
 
 # Each damaged copy of the views must fail the read-back check with the
 # expected message, and the intact copy must pass. The test reads the views
@@ -542,26 +576,41 @@ ECO1_SIGNOFF_OUT := build/signoff/$(DESIGN_NAME)-eco1
 ECO1_SIGNOFF_LOG := $(ECO1_LOGS)/signoff
 SIGNOFF_OUT_1V2  := build/signoff/$(DESIGN_NAME)-1v2
 SIGNOFF_1V2_LOG  := build/signoff_1v2.log
+SIGNOFF_OUT_125  := build/signoff/$(DESIGN_NAME)-125
+SIGNOFF_125_LOG  := build/signoff_125.log
 
-# Release 1.2 is built beside release 1.0 from the start, and signed off
-# beside ECO 1 once ECO 1's database, its frozen start, exists.
+# Release 1.2 and the 125 MHz grade are built one after the other beside
+# release 1.0 from the start (6 threads beside release 1.0's 8), and the
+# grade is signed off as soon as it and release 1.2's database, its frozen
+# start, exist. Release 1.2 is signed off beside ECO 1 once ECO 1's
+# database, its frozen start, exists.
+STATUS_FILES := build/release_1v2.status build/release_125.status build/signoff_125.status
+
 signoff:
 	@test "$(BUILD)" = build/$(DESIGN_NAME) || { echo "[ERROR FLOW] sign-off reads build/$(DESIGN_NAME)"; exit 1; }
-	rm -rf $(BUILD) $(ECO1_BUILD) $(BUILD_1V2) $(SIGNOFF_1V2_LOG)
+	rm -rf $(BUILD) $(ECO1_BUILD) $(BUILD_1V2) $(BUILD_125) $(SIGNOFF_1V2_LOG) $(SIGNOFF_125_LOG) $(STATUS_FILES)
 	@mkdir -p build
 	@failed=""; \
-	$(MAKE_1V2) release-1v2 > build/release_1v2.log 2>&1 & build_1v2=$$!; \
+	{ $(MAKE_1V2) release-1v2 > build/release_1v2.log 2>&1; echo $$? > build/release_1v2.status; \
+	  $(MAKE_125) release-125 > build/release_125.log 2>&1; echo $$? > build/release_125.status; \
+	  $(MAKE_125) signoff-checks-125 > $(SIGNOFF_125_LOG) 2>&1; echo $$? > build/signoff_125.status; } & chain=$$!; \
 	$(MAKE) --no-print-directory eco || failed="$$failed release-1.0-build"; \
 	$(MAKE) --no-print-directory signoff-checks || failed="$$failed release-1.0"; \
 	$(MAKE) --no-print-directory eco1 views-eco1 || failed="$$failed eco1-build"; \
-	wait $$build_1v2 || failed="$$failed release-1.2-build"; \
+	while [ ! -f build/release_1v2.status ]; do sleep 20; done; \
+	[ "$$(cat build/release_1v2.status)" = 0 ] || failed="$$failed release-1.2-build"; \
 	tail -n 5 build/release_1v2.log; \
 	$(MAKE_1V2) signoff-checks-1v2 > $(SIGNOFF_1V2_LOG) 2>&1 & checks_1v2=$$!; \
 	$(MAKE) --no-print-directory signoff-checks-eco1 || failed="$$failed eco1"; \
 	wait $$checks_1v2 || failed="$$failed release-1.2"; \
 	cat $(SIGNOFF_1V2_LOG); \
+	wait $$chain; \
+	[ "$$(cat build/release_125.status)" = 0 ] || failed="$$failed grade-125-build"; \
+	tail -n 5 build/release_125.log; \
+	[ "$$(cat build/signoff_125.status)" = 0 ] || failed="$$failed grade-125"; \
+	cat $(SIGNOFF_125_LOG); \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($$failed )"; exit 1; fi; \
-	echo "make signoff: PASS for release 1.0, ECO 1 and release 1.2"
+	echo "make signoff: PASS for release 1.0, ECO 1, release 1.2 and the 125 MHz grade"
 
 # Sign-off of one database and the project's own checks of it: a shift
 # simulation through every chain, the floorplan and scan targets, the
@@ -585,7 +634,7 @@ define signoff_checks
 	tail -n 3 $(4)/signoff.log; \
 	check scan_shift bash scripts/scan_shift_sim.sh $(2)/final.odb $(BUILD)/reports/scan_chains.txt; \
 	check flow_check $(call flow_check,$(2)/final.odb); \
-	check window_loop bash scripts/report_window_loop.sh $(2)/final.odb; \
+	check window_loop bash scripts/report_window_loop.sh $(2)/final.odb $(SDC_FLOW); \
 	$(7) \
 	for mode in $(SDC_FLOW) $(5); do \
 	  for corner in slow typ fast; do \
@@ -622,6 +671,18 @@ signoff-checks-1v2:
 	  check spares $(OPENROAD_PY) scripts/report_spares.py $(BUILD)/final.odb; \
 	  check power_split $(OPENROAD_PY) flow/report_power_split.py $(BUILD)/final.odb $(SIGNOFF_OUT_1V2) \
 	    $(REPORT_DIR)/power_split.txt;)
+
+# The grade adds the path class report, and runs the four-state check on its
+# final netlist, since its RTL is release 1.0's.
+signoff-checks-125:
+	@test "$(BUILD)" = $(BUILD_125) || { echo "[ERROR FLOW] run as make FLOW_RELEASE=125 signoff-checks-125"; exit 1; }
+	$(call signoff_checks,$(DESIGN_NAME)_125,$(BUILD),$(SIGNOFF_OUT_125),$(LOGS)/signoff,$(SDC_SHIFT),125,\
+	  check scan_enable bash scripts/report_scan_enable.sh $(BUILD)/final.odb $(SDC_SHIFT); \
+	  check spares $(OPENROAD_PY) scripts/report_spares.py $(BUILD)/final.odb; \
+	  check power_split $(OPENROAD_PY) flow/report_power_split.py $(BUILD)/final.odb $(SIGNOFF_OUT_125) \
+	    $(REPORT_DIR)/power_split.txt; \
+	  check path_classes bash scripts/report_path_classes.sh $(BUILD)/final.odb $(SDC_FLOW); \
+	  check x_check_netlist env X_CHECK_DIR=$(BUILD)/x_check bash tb/run_x_check.sh $(BUILD)/final.v;)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -387,6 +387,132 @@ for slew, name in sorted(over)[-10:]:
     note(f"over the slew target: {name} {slew:.3f} ns")
 
 # ----------------------------------------------------------------------------
+# Balancing by measured delay
+# ----------------------------------------------------------------------------
+# The structure gives every register the same number of cells, but not the
+# same delay: the H-tree's halves carry unequal loads, and a gate, a stand-in
+# and the trunk and leaf sizes differ in delay. With CLOCK_TREE_BALANCE_ROUNDS
+# set, each round times the tree at the slow corner and, from the root down,
+# compares the children of every tree cell by the mean clock arrival of the
+# registers below them. A child more than the tolerance ahead of the
+# children's register-weighted mean is downsized one step, and one more than
+# the tolerance behind it is upsized one step, where its level has the cell
+# and the slews of its own loads and of its driver's loads stay within the
+# level's targets. A gate keeps its cell, and the trunk buffer below it is
+# sized in its place.
+BALANCE_ROUNDS = int(os.environ.get("CLOCK_TREE_BALANCE_ROUNDS", "0"))
+if BALANCE_ROUNDS > 0:
+    BALANCE_TOLERANCE = env_float("CLOCK_TREE_BALANCE_TOLERANCE_NS")
+    role_of = {}
+    for role, insts in cells_by_role.items():
+        for inst in insts:
+            role_of[inst.getName()] = role
+
+    def children(inst):
+        pin = inst.findITerm("GCLK") if is_gate(inst) else inst.findITerm("X")
+        net = pin.getNet()
+        return [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
+
+    def slew_limit(inst):
+        return LEAF_SLEW if role_of.get(inst.getName()) == "leaf" else TREE_SLEW
+
+    def driver(inst):
+        net = inst.findITerm("A").getNet() if not is_gate(inst) else inst.findITerm("CLK").getNet()
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                return iterm.getInst()
+        return None
+
+    def slews_within(inst):
+        checks = [inst]
+        parent = driver(inst)
+        if parent is not None and not is_gate(parent):
+            checks.append(parent)
+        return all(worst_load_slew(cell) <= slew_limit(cell) for cell in checks if not is_gate(cell))
+
+    # Only the clocks with an H-tree are balanced; the ring's tree is a
+    # root over its locals.
+    roots = {clock: block.findBTerm(clock).getNet() for clock, levels in HTREE_LEVELS.items() if levels > 0}
+    for round_index in range(BALANCE_ROUNDS):
+        tcl("estimate_parasitics -placement")
+        arrivals = {}
+        below = {}
+
+        def registers_below(inst):
+            """Sum and count of the register arrivals below a tree cell."""
+            total, number = 0.0, 0
+            for child in children(inst):
+                if is_register(child):
+                    name = child.getName()
+                    if name not in arrivals:
+                        arrivals[name] = float(tcl(f"get_property [get_pins {{{name}/CLK}}] arrival_max_rise"))
+                    total += arrivals[name]
+                    number += 1
+                elif not child.getMaster().isBlock():
+                    child_total, child_number = registers_below(child)
+                    total += child_total
+                    number += child_number
+            below[inst.getName()] = (total, number)
+            return total, number
+
+        tops = []
+        for clock, net in roots.items():
+            for iterm in net.getITerms():
+                if iterm.isInputSignal() and iterm.getInst().getName().startswith("clock_tree_"):
+                    tops.append(iterm.getInst())
+        for top in tops:
+            registers_below(top)
+        means = [total / number for total, number in below.values() if number]
+        spread_before = max(arrivals.values()) - min(arrivals.values())
+
+        changed = 0
+        queue = list(tops)
+        while queue:
+            parent = queue.pop(0)
+            kids = [kid for kid in children(parent)
+                    if not is_register(kid) and not kid.getMaster().isBlock() and below.get(kid.getName(), (0, 0))[1]]
+            queue.extend(kids)
+            if len(kids) < 2:
+                continue
+            total = sum(below[kid.getName()][0] for kid in kids)
+            number = sum(below[kid.getName()][1] for kid in kids)
+            target = total / number
+            for child in kids:
+                mean = below[child.getName()][0] / below[child.getName()][1]
+                # A gate is moved by the trunk buffer below it
+                kid = child
+                if is_gate(child):
+                    trunk = [cell for cell in children(child) if not is_register(cell)]
+                    if len(trunk) != 1:
+                        continue
+                    kid = trunk[0]
+                cells = sizes.get(role_of.get(kid.getName()), HTREE_CELLS)
+                names = [cell.getName() for cell in cells]
+                current = kid.getMaster().getName()
+                if current not in names:
+                    continue
+                index = names.index(current)
+                if mean < target - BALANCE_TOLERANCE and index > 0:
+                    step = index - 1
+                elif mean > target + BALANCE_TOLERANCE and index + 1 < len(cells):
+                    step = index + 1
+                else:
+                    continue
+                kid.swapMaster(cells[step])
+                if slews_within(kid):
+                    changed += 1
+                else:
+                    kid.swapMaster(cells[index])
+        note(f"balance round {round_index + 1}: register arrival {min(arrivals.values()):.3f} to "
+             f"{max(arrivals.values()):.3f} ns (spread {spread_before:.3f}), {changed} cells resized")
+        if not changed:
+            break
+
+    tcl("estimate_parasitics -placement")
+    final = [float(tcl(f"get_property [get_pins {{{name}/CLK}}] arrival_max_rise")) for name in arrivals]
+    note(f"balanced register arrival {min(final):.3f} to {max(final):.3f} ns (spread {max(final) - min(final):.3f})")
+
+# ----------------------------------------------------------------------------
 # Summary and legalization
 # ----------------------------------------------------------------------------
 for role in sorted(cells_by_role):

@@ -12,19 +12,6 @@ proc fail {message} {
   exit 1
 }
 
-proc is_clock_gate {inst} {
-  return [string match *lgcp* [[$inst getMaster] getName]]
-}
-
-proc is_register {inst} {
-  return [expr {[[$inst getMaster] isSequential] && ![is_clock_gate $inst]}]
-}
-
-proc is_buffer_or_inverter {cell} {
-  set lib_cell [get_lib_cells -of_objects $cell]
-  return [expr {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]}]
-}
-
 # ----------------------------------------------------------------------------
 # Clock tree and parasitics
 # ----------------------------------------------------------------------------
@@ -74,59 +61,7 @@ read_sdc $::env(LOOP_SDC)
 # ----------------------------------------------------------------------------
 # Registers of the window block
 # ----------------------------------------------------------------------------
-# Flat synthesis names a register after one of the nets on its output, so
-# the window registers carry lane names and the release pointers top-level
-# ones. Gated registers are therefore found through their clock gate and
-# the tree buffers after it.
-proc gated_registers {gate} {
-  set registers {}
-  set nets [list [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set cell [get_cells [$inst getName]]
-      if {[is_register $inst]} {
-        lappend registers $cell
-      } elseif {[is_buffer_or_inverter $cell]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $registers
-}
-
-proc registers_behind {patterns} {
-  set registers {}
-  foreach pattern $patterns {
-    foreach gate [get_cells $pattern] {
-      lappend registers {*}[gated_registers $gate]
-    }
-  }
-  return $registers
-}
-
-# Window registers and the settled flag load together
-set window [registers_behind u_window.u_window_gate.u_cell]
-set records [registers_behind u_window.g_record*.u_record_gate.u_cell]
-set staging [registers_behind {u_window.g_parity*.g_word*.u_word_gate.u_cell
-                               u_window.g_parity*.g_start*.u_start_gate.u_cell}]
-
-# Issue, credit, stall and slot state on the free-running clock
-set control {}
-foreach cell [get_cells {u_window.* release_slot_even* release_slot_odd*}] {
-  if {[is_register [sta::sta_to_db_inst $cell]] && $cell ni $window && $cell ni $records && $cell ni $staging} {
-    lappend control $cell
-  }
-}
+source [file join [file dirname [info script]] window_registers.tcl]
 
 foreach name {window records staging control} {
   if {![llength [set $name]]} {
@@ -195,7 +130,7 @@ set gate_row [worst_row gates [llength $gates] $sources $gates]
 # Report
 # ----------------------------------------------------------------------------
 puts "window loop  database   $::env(LOOP_INPUT)"
-puts "window loop  corner     slow, func constraints, [expr {$::clock_tree_built ? "propagated" : "ideal"}] clocks"
+puts "window loop  corner     slow, [file tail $::env(LOOP_SDC)], [expr {$::clock_tree_built ? "propagated" : "ideal"}] clocks"
 puts "window loop  RC         $rc"
 puts [format "window loop  registers  %d window, %d records, %d staging, %d control" \
   [llength $window] [llength $records] [llength $staging] [llength $control]]

@@ -54,9 +54,10 @@ step model python3 -m pytest -q tests/test_model.py
 # Bench, mutants and lock
 step function function_checks
 
-# ECO 1's and release 1.2's configurations
+# The configurations of ECO 1, release 1.2 and the 125 MHz grade
 step eco1_lock release_lock eco1
 step release_1v2_lock release_lock 1v2
+step grade_125_lock release_lock 125
 
 # Four-state check of the control outputs after reset
 step x_check bash tb/run_x_check.sh

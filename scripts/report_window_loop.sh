@@ -2,7 +2,8 @@
 # ============================================================================
 # report_window_loop.sh  Window-advance loop timing from a database
 # ============================================================================
-# Usage: scripts/report_window_loop.sh [DATABASE]
+# Usage: scripts/report_window_loop.sh [DATABASE [FUNC_SDC]]
+# FUNC_SDC defaults to the flow's functional constraints of release 1.0.
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -28,8 +29,12 @@ settings:
 EOF
 ) || fail "flow/config.mk does not give the settings"
 eval "$settings"
+if [ -n "${2:-}" ]; then
+  [ -f "$2" ] || fail "$2 does not exist"
+  LOOP_SDC="$2"
+fi
 
-LOOP_INPUT="$database" openroad -no_init -no_splash -threads "${NUM_THREADS:-4}" -exit flow/report_window_loop.tcl \
+LOOP_INPUT="$database" LOOP_SDC="$LOOP_SDC" openroad -no_init -no_splash -threads "${NUM_THREADS:-4}" -exit flow/report_window_loop.tcl \
   > "$report" 2>&1
 status=$?
 sed -n '/^window loop  database/,$p' "$report"
