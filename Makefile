@@ -56,7 +56,8 @@ finish   = mv $@.tmp $@
         flow-check-selftest clean-flow FORCE cts grt route final views signoff \
         signoff-checks signoff-checks-eco1 eco views-selftest eco1 \
         views-1v0 views-eco1 eco1-except views-1v2 release-1v2 release-views signoff-checks-1v2 \
-        release-picture release-125 release-picture-125 views-125 signoff-checks-125
+        release-picture release-125 release-picture-125 views-125 signoff-checks-125 \
+        window-registers-selftest
 all: place
 FORCE:
 
@@ -778,6 +779,25 @@ spares-selftest:
 	  spare_038 > $(CHECKS)/spare_cluster_removed.damage.log 2>&1 \
 	  || { tail -n 5 $(CHECKS)/spare_cluster_removed.damage.log; exit 1; }
 	@$(call expect_fail,$(OPENROAD_PY) scripts/report_spares.py $(CHECKS)/spare_cluster_removed.odb,spares_cluster_removed,FAIL  reach)
+
+# The window-advance loop and path class reports must refuse a copy of a
+# final database in which one of the window gate's clones is renamed out of
+# the pattern that finds its registers. WINDOW_SELFTEST_ODB is a final
+# database with its slow-corner SPEF beside it.
+WINDOW_SELFTEST_ODB  ?= $(BUILD)/final.odb
+WINDOW_SELFTEST_GATE ?= u_window.u_window_gate.u_cell_clone_1
+.PHONY: window-registers-selftest
+window-registers-selftest:
+	@test -f $(WINDOW_SELFTEST_ODB) || { echo "[ERROR FLOW] window-registers-selftest reads $(WINDOW_SELFTEST_ODB)"; exit 1; }
+	@rm -rf $(CHECKS)/window_registers && mkdir -p $(CHECKS)/window_registers
+	@$(OPENROAD_PY) scripts/window_registers_damage.py $(WINDOW_SELFTEST_ODB) $(CHECKS)/window_registers/final.odb \
+	  $(WINDOW_SELFTEST_GATE) u_window.u_window_gate.renamed_gate > $(CHECKS)/window_registers.damage.log 2>&1 \
+	  || { tail -n 5 $(CHECKS)/window_registers.damage.log; exit 1; }
+	@for corner in slow fast; do cp $(dir $(WINDOW_SELFTEST_ODB))final_$$corner.spef $(CHECKS)/window_registers/; done
+	@$(call expect_fail,bash scripts/report_window_loop.sh $(CHECKS)/window_registers/final.odb \
+	  $(SDC_FLOW),window_loop_gate_renamed,is in no set of the window block)
+	@$(call expect_fail,bash scripts/report_path_classes.sh $(CHECKS)/window_registers/final.odb \
+	  $(SDC_FLOW),path_classes_gate_renamed,is in no set of the window block)
 
 # Window against its head_ready mutant as a full proof. The selftest holds
 # head_ready at 1, which must fail the same proof at an output.

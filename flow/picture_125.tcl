@@ -28,7 +28,12 @@ foreach net [$block getNets] {
 # Data nets of the worst paths, from the launching cell's output on
 set path_nets {}
 set worst ""
-foreach end [find_timing_paths -path_delay max -group_path_count $::env(PICTURE_PATHS) -endpoint_path_count 1] {
+set ends 0
+foreach end [find_timing_paths -path_delay max -group_path_count $::env(PICTURE_PATHS) -endpoint_path_count 1 -sort_by_slack] {
+  if {$ends == $::env(PICTURE_PATHS)} {
+    break
+  }
+  incr ends
   if {$worst eq ""} {
     set worst [sta::time_sta_ui [$end slack]]
   }

@@ -14,13 +14,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ============================================================================
-# Power
-# ============================================================================
-[power]
-workload = "test=workload"
-mode     = "func"
-
-# ============================================================================
 # Clock-domain crossings
 # ============================================================================
 # Test mode bypasses both reset synchronizers, and both resets are held high

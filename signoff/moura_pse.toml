@@ -2,7 +2,8 @@
 # moura_pse.toml  Sign-off configuration of release 1.0
 # ============================================================================
 
-include = ["signoff/moura_pse.limits.toml", "signoff/moura_pse.common.toml"]
+include = ["signoff/moura_pse.limits.toml", "signoff/moura_pse.common.toml",
+           "signoff/moura_pse.power.toml"]
 
 [files]
 synth = "build/moura_pse/1_synth.v"

@@ -15,6 +15,15 @@ odb   = "build/moura_pse_125/final.odb"
 gds   = "build/moura_pse_125/final.gds"
 
 # ============================================================================
+# Power
+# ============================================================================
+# The workload runs clk at the grade's period. The bench takes it as a
+# plusarg and defaults to release 1.2's 8.51 ns.
+[power]
+workload = "test=workload +period_ns=8.0"
+mode     = "func"
+
+# ============================================================================
 # Modes
 # ============================================================================
 [[mode]]

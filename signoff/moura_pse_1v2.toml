@@ -2,7 +2,7 @@
 # moura_pse_1v2.toml  Sign-off configuration of release 1.2
 # ============================================================================
 include = ["signoff/moura_pse.limits.toml", "signoff/moura_pse_1v2.limits.toml",
-           "signoff/moura_pse.common.toml"]
+           "signoff/moura_pse.common.toml", "signoff/moura_pse.power.toml"]
 name    = "moura_pse-1v2"
 
 [files]

@@ -2,7 +2,7 @@
 # moura_pse_eco1.toml  Sign-off configuration of ECO 1 (release 1.1)
 # ============================================================================
 include = ["signoff/moura_pse.limits.toml", "signoff/moura_pse.common.toml",
-           "signoff/moura_pse_eco1.except.toml"]
+           "signoff/moura_pse.power.toml", "signoff/moura_pse_eco1.except.toml"]
 name    = "moura_pse-eco1"
 
 # The released netlist is the reference, so equivalence covers the scan
