@@ -530,8 +530,11 @@ Ring ports                                   29.7 ns      50 - 20 - 0.26, on ``r
 ============================================ ============ ================================================
 
 About 7.1 ns of the register-to-register budget remains for logic and wire
-once the derate, clock-to-output and scan-flop setup are taken, and synthesis
-aims at that figure. The expected worst paths are the window-advance loop, the
+once the derate, clock-to-output and scan-flop setup are taken. The flow
+hands synthesis that figure (``SYNTH_TARGET_PS``), but its ABC script maps for
+the least delay without reading a target, so the figure has no effect: a
+synthesis at 6.6 ns gave the same netlist byte for byte (the 125 MHz grade's
+run record, section 2). The expected worst paths are the window-advance loop, the
 lane pixel select and the bank transport stage. The window-advance loop runs
 from the window's issue flags through the group-record select and the rotation
 back into the window registers (section 3.4). The SRAM input hold times are

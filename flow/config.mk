@@ -37,7 +37,10 @@ export SDC_SHIFT          = constraints/moura_pse.shift.sdc
 # Synthesis
 # ----------------------------------------------------------------------------
 # About 7.1 ns of the 8.51 ns period remain for logic and wire once
-# uncertainty, derate, clock-to-output and scan-flop setup are taken.
+# uncertainty, derate, clock-to-output and scan-flop setup are taken. The
+# ABC script of flow/synth.tcl has no {D} in it, so abc is handed this
+# target but maps for the least delay without it: 6600 gives the same
+# netlist byte for byte.
 export SYNTH_TARGET_PS    = 7100
 export ABC_DRIVER_CELL    = sg13g2_buf_4
 export ABC_LOAD_FF        = 6

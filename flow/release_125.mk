@@ -20,11 +20,10 @@ export SDC_FLOW = constraints/$(DESIGN_NAME)_125.func.sdc
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# The register-to-register budget is 8.0 - 0.26 = 7.74 ns. Less the 5% late
-# derate (7.74 / 1.05 = 7.37 ns), the clock-to-output of 0.41 ns and the
-# scan flop's setup of 0.34 ns, about 6.6 ns remain for logic and wire,
-# where 8.51 ns left 7.1 ns.
-export SYNTH_TARGET_PS = 6600
+# The netlist is release 1.2's. The ABC script of flow/synth.tcl maps for
+# delay with no delay target ({D} is not in the script), so SYNTH_TARGET_PS
+# has no effect, and a run with 6600 ps gave release 1.2's netlist byte for
+# byte. The setting is therefore left as it is.
 
 # ----------------------------------------------------------------------------
 # Repair margins

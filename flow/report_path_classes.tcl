@@ -332,3 +332,45 @@ foreach {class title} $classes {
           $failing($class) $tns($class) $cells $logic $wire $skew [cause $class $anatomy]]
   puts [format "%-15s %8s %7s %6s %8s %6s %6s %6s %6s  %s -> %s" "" "" "" "" "" "" "" "" "" $start $end]
 }
+
+# ----------------------------------------------------------------------------
+# Ports by interface
+# ----------------------------------------------------------------------------
+# Worst slack of the paths from the inputs and to the outputs of each
+# interface, at this corner and check.
+proc port_worst {direction ports} {
+  set pins [expr {$direction eq "from" ? [all_inputs] : [all_outputs]}]
+  set chosen {}
+  foreach port $pins {
+    foreach pattern $ports {
+      if {[string match $pattern [get_full_name $port]]} {
+        lappend chosen $port
+        break
+      }
+    }
+  }
+  if {![llength $chosen]} {
+    return [list - 0]
+  }
+  set found [find_timing_paths -$direction $chosen -path_delay $::delay -group_path_count 1 -sort_by_slack]
+  if {![llength $found]} {
+    return [list - [llength $chosen]]
+  }
+  return [list [format %.3f [sta::time_sta_ui [[lindex $found 0] slack]]] [llength $chosen]]
+}
+
+puts ""
+puts [format "%-10s %-44s %8s %6s %8s %6s" interface ports inputs count outputs count]
+foreach {name ports} {
+  source  {src_*}
+  output  {out_*}
+  mesh    {mesh_*}
+  ring    {ring_in ring_shift ring_update ring_out ring_rst_n}
+  reset   {rst_n}
+  scan    {scan_*}
+  test    {test_mode}
+} {
+  lassign [port_worst from $ports] input inputs
+  lassign [port_worst to $ports] output outputs
+  puts [format "%-10s %-44s %8s %6d %8s %6d" $name $ports $input $inputs $output $outputs]
+}

@@ -64,6 +64,14 @@ R2    working    6       1.2, GDS,    +0.231   0.000     +0.051  0         0    
 S9    17319bc    6       1.0, ECO 1   +0.094   0.000     +0.047  0         0         35,667   600,889   3,292.80 x 733.32
                          and 1.2      +0.077   0.000     +0.046  n/a       0
                          signed off   +0.231   0.000     +0.051  0         0
+G1    working    6       125 MHz,     +0.040   0.000     +0.052  0         0         35,667   600,889   3,292.80 x 733.32
+      tree               GDS
+T5    working    6       125 MHz      +0.001   0.000     +0.052  0         -         35,667   600,889   3,292.80 x 733.32
+      tree               tree on G1,
+                         global route
+G2    working    6       125 MHz,     +0.240   0.000     +0.050  0         0         35,667   600,889   3,292.80 x 733.32
+      tree               GDS, signed
+                         off
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -102,6 +110,15 @@ sign-off was stopped during DRC when R2 replaced it (power_1v2.rst). Their
 slack is the final stage's, on its extracted parasitics. S9 is ``make
 signoff`` of all three releases from a clean checkout of commit 17319bc
 (signoff_s9.rst), whose lines give 1.0, ECO 1 and 1.2 in that order.
+G1 and G2 are whole builds of the 125 MHz grade at 6 threads, G1 on the
+working tree above commit 74d666e with release 1.2's flow at 8.0 ns, and G2
+on the working tree of commit dc8103c with the repair margins that commit
+860c98f sets. T5 tried the clock tree's balancing by measured delay on G1's
+placement through global route. Their slack is the final stage's, on its
+extracted parasitics; that stage times both corners in one session, and its
+hold reads higher than sign-off's (G1: +0.052 against +0.032 ns). G2's
+sign-off with ``--record`` wrote the record of the grade's configuration
+(speed_125.rst).
 S7 was ``make signoff`` of both releases from a clean checkout. Release 1.0
 passed with S6's figures, and ECO 1 failed because its sub-make rebuilt
 release 1.0's final database without the ECO stage's sizing

@@ -33,6 +33,41 @@ moura_pse,synth_cells,35742
 moura_pse,throughput_margin,1.03392
 moura_pse,timed_endpoints,34304
 moura_pse,wire_length_um,2.37403e+06
+moura_pse-125,bench_magnify_excess_stalls,0
+moura_pse-125,bench_multistrip_cycles,4805
+moura_pse-125,bench_multistrip_first_strip_wait,1036
+moura_pse-125,bench_multistrip_groups,4672
+moura_pse-125,bench_multistrip_groups_per_cycle,0.9723
+moura_pse-125,bench_multistrip_other_excess_stalls,0
+moura_pse-125,bench_multistrip_strip_start_stalls,0
+moura_pse-125,bench_multistrip_strips,4
+moura_pse-125,bench_stripes_cycles,2518
+moura_pse-125,bench_stripes_first_strip_wait,1036
+moura_pse-125,bench_stripes_groups,2448
+moura_pse-125,bench_stripes_groups_per_cycle,0.9722
+moura_pse-125,bench_stripes_other_excess_stalls,0
+moura_pse-125,bench_stripes_strip_start_stalls,0
+moura_pse-125,bench_stripes_strips,2
+moura_pse-125,bench_workload_crossings,47
+moura_pse-125,bench_workload_cycles,4127
+moura_pse-125,bench_workload_excess_stalls,0
+moura_pse-125,bench_workload_groups,4032
+moura_pse-125,cell_area_um2,794266
+moura_pse-125,core_area_um2,2.41468e+06
+moura_pse-125,die_area_um2,2.5046e+06
+moura_pse-125,excepted_endpoints,20912
+moura_pse-125,exceptions,12
+moura_pse-125,groups_per_cycle,0.976981
+moura_pse-125,groups_per_us,122.123
+moura_pse-125,hold_slack_ns,0.026096
+moura_pse-125,max_delays_ns,58
+moura_pse-125,period_ns,8
+moura_pse-125,power_mw,28.9091
+moura_pse-125,setup_slack_ns,0.240276
+moura_pse-125,synth_cells,35742
+moura_pse-125,throughput_margin,1.03392
+moura_pse-125,timed_endpoints,41792
+moura_pse-125,wire_length_um,2.37121e+06
 moura_pse-1v2,bench_magnify_excess_stalls,0
 moura_pse-1v2,bench_multistrip_cycles,4805
 moura_pse-1v2,bench_multistrip_first_strip_wait,1036
