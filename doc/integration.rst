@@ -414,10 +414,11 @@ The following is not covered by the block's sign-off or by these notes:
   up to 92 deep, whose delay no check measures, because its paths are false in
   the flow and constant at sign-off. With release 1.0 the tester must leave
   ``scan_en`` time to settle before the next clock edge after it changes.
-- In releases 1.1 and 1.2, capture at the shift frequency is timed, because
-  their shift mode leaves ``scan_en`` free at 20 MHz. Capture at the
-  functional frequency (at-speed capture at 117.5 MHz) is not timed, nor is
-  ``scan_en`` against the 8.51 ns period.
+- In releases 1.1 and 1.2 and the 125 MHz grade, capture at the shift
+  frequency is timed, because their shift mode leaves ``scan_en`` free at
+  20 MHz. Capture at the functional frequency (at-speed capture at 117.5 MHz,
+  or 125 MHz for the grade) is not timed, nor is ``scan_en`` against the
+  core period.
 - The reset paths through the test-mode bypass are bounded by the
   maximum-delay budgets of section 7 only, in every release.
 - The SRAM macros' BIST ports are tied inactive inside the block, so memory
@@ -431,8 +432,8 @@ The following is not covered by the block's sign-off or by these notes:
   arcs. Shift mode is timed flat from ``moura_pse.v``, the SPEF files and
   ``moura_pse.shift.sdc``. Releases 1.1 and 1.2 add the shift models of
   section 9, and their functional models have the same limits.
-- The spare cells of release 1.2 have been placed and checked for reach, but
-  no change has been made with them.
+- The spare cells of release 1.2 and of the grade have been placed and
+  checked for reach, but no change has been made with them.
 - The fast corner's SRAM timing rests on the macros' -55 C view.
 
 11. Release 1.2
@@ -557,3 +558,98 @@ The views of release 1.2 are written by ``make views`` into
 both modes at each corner. Its LEF and Liberty files are committed under
 ``views/`` with the prefix ``moura_pse_1v2``, and its sign-off configuration
 compares them with its build.
+
+12. The 125 MHz speed grade (release 2.0)
+=========================================
+
+The grade is release 1.2's block, with the same RTL and netlist, rebuilt
+for a core clock of 125 MHz (8.0 ns). The chip can take it in place of
+release 1.2: its pins, pin order, outline and supply straps are release
+1.2's, which sign-off's frozen check confirms against release 1.2's final
+database. Resets, modes, scan chains, the ring and the shift and ring clocks
+at 50 ns are unchanged. Its figures come from run G2, the grade's whole
+build at 6 threads, and its sign-off with ``--record`` (the run record of the
+125 MHz speed grade). The rest of this section gives what changes for the
+chip against section 11.
+
+12.1 Period and port timing
+---------------------------
+
+``clk`` runs at 8.0 ns. The external delays of section 7 keep their values in
+ns: 3.8 ns for the source stream, 3.4 ns for the output stream, 4.6 ns for
+the mesh port and 20 ns for the ring, counted as there from the mean clock
+arrival at the block's registers. Only the ports timed at 40% of the period
+change with it: ``scan_in[7:0]`` and ``scan_out[7:0]`` get 3.2 ns in
+functional mode, in place of 3.404 ns. The block's share of each budget is
+therefore 0.51 ns smaller than at 8.51 ns, and it is met with the slack of
+the following table, at the slow corner for setup and at the fast corner
+for hold, from ``scripts/report_path_classes.sh`` on G2's final database
+(worst path from the inputs and to the outputs of each interface).
+
+=============================== ============ ============ ============ ============
+Interface                       Input setup  Output setup Input hold   Output hold
+=============================== ============ ============ ============ ============
+Source (``src_*``)              +1.598 ns    +2.984 ns    +0.170 ns    +0.232 ns
+Output (``out_*``)              +0.555 ns    +3.431 ns    +0.239 ns    +0.165 ns
+Mesh (``mesh_*``)               +1.413 ns    +2.442 ns    +0.149 ns    +0.184 ns
+Ring (``ring_*``), ``ring_clk`` +6.892 ns    +28.993 ns   +0.187 ns    +0.187 ns
+Scan (``scan_*``), functional   +3.281 ns    +3.616 ns    +0.027 ns    +0.179 ns
+=============================== ============ ============ ============ ============
+
+The chip's own paths at each port must meet section 7 with the same external
+delays. The hold figures assume the chip's minimum external delay of 0 ns.
+
+12.2 Clock insertion delay
+--------------------------
+
+The tree is built by release 1.2's stage on the grade's placement. The chip's
+tree must balance its interface flops to the figures of the following table,
+from the final stage's clock report on the extracted layout of G2.
+
+============ ========== ============ ============ ============ ==========
+Clock        Corner     Least        Mean         Most         Skew
+============ ========== ============ ============ ============ ==========
+``clk``      slow       1.454 ns     1.804 ns     2.130 ns     0.524 ns
+``clk``      typical    0.906 ns     1.124 ns     1.324 ns     0.323 ns
+``clk``      fast       0.578 ns     0.710 ns     0.827 ns     0.188 ns
+``ring_clk`` slow       0.917 ns     1.061 ns     1.148 ns     0.135 ns
+``ring_clk`` typical    0.561 ns     0.655 ns     0.709 ns     0.088 ns
+``ring_clk`` fast       0.346 ns     0.407 ns     0.439 ns     0.057 ns
+============ ========== ============ ============ ============ ==========
+
+The mean ``clk`` insertion is 71 ps shorter than release 1.2's at the slow
+corner, and the skew 72 ps larger. The register clock pins see at most
+112 ps of slew at the typical corner, and the port registers lie within
+0.274 ns of the mean arrival.
+
+12.3 Power and IR drop
+----------------------
+
+On the workload with ``clk`` at 8.0 ns, the grade draws 28.91 mW at the
+typical corner, of which 6.07 mW is the clock network, against 27.58 and
+5.73 mW for release 1.2 at 8.51 ns. The chip's power budget of 32.0 mW for
+the block holds. The static drop of the block's own grid is 0.110%
+(1.33 mV) on the workload, with every TopMetal1 pin shape held at the ideal
+supply; the share of section 6 is unchanged.
+
+12.4 Scan enable and spare cells
+--------------------------------
+
+The scan enable is built and timed as in section 11.3. The project's scan
+enable report on G2's extracted layout gives an insertion of at most
+1.768 ns at the slow corner and +0.513 ns of hold at the SE pins at the fast
+corner. The 75 spare cell clusters follow section 11.4's rule and mix, but
+the grade's placement moved 617 of their 975 cells, so the cluster centres of
+section 11.4 are release 1.2's; every standard cell of the grade lies within
+139.5 um of a cluster's centre. The grade holds 803 tie cells.
+
+12.5 Views
+----------
+
+The grade's views are written by ``make views`` into
+``build/moura_pse_125/views``, the same set as release 1.2's, with the
+functional Liberty timed at 8.0 ns. Its LEF and Liberty files are committed
+under ``views/`` with the prefix ``moura_pse_125``, and its sign-off
+configuration compares them with its build. The read-back check and its
+selftest (``make FLOW_RELEASE=125 views-selftest``, 20 damaged copies, each
+refused) pass on the grade's views.

@@ -380,8 +380,9 @@ outcomes at the ports are given in the interface specification, section 5.3.
 4.1 Clocks
 ----------
 
-``clk`` runs at 8.51 ns in functional mode. ``ring_clk`` runs at 50 ns and
-is asynchronous to ``clk`` in every mode. The configuration crossing of
+``clk`` runs at 8.51 ns in functional mode, and at 8.0 ns in the 125 MHz
+speed grade (section 5.1). ``ring_clk`` runs at 50 ns and is asynchronous
+to ``clk`` in every mode. The configuration crossing of
 section 3.7 is the only path between the two domains.
 
 4.2 Reset synchronizers
@@ -559,6 +560,37 @@ Clock gate enables (31)           2.621 ns 13     9      ``u_window.g_record[0]`
 
 The loop therefore closes at the slow corner with 0.153 ns of slack and a
 depth of 10 logic cells, 20 cells with buffers and inverters.
+
+5.1 The 125 MHz speed grade
+---------------------------
+
+The grade runs ``clk`` at 8.0 ns with the same RTL, netlist, floorplan and
+clock tree stage as release 1.2. Its port budgets keep their external delays
+in ns, so the block's share of each shrinks by the 0.51 ns that the period
+loses, as given in the following table.
+
+============================================ ============ ================================================
+Path                                         Budget       Derivation
+============================================ ============ ================================================
+Register to register on ``clk``              7.74 ns      8.0 - 0.26
+SRAM ``B_DOUT`` to capture register          About 0.5 ns After the 6.91 ns access with 5%, the flop's
+                                                          setup and the uncertainty, before the SRAM's
+                                                          early clock (section 4.6), which adds 0.59 ns
+Source inputs to first register              3.94 ns      8.0 - 3.8 - 0.26
+Mesh inputs to first register                3.14 ns      8.0 - 4.6 - 0.26
+``out_ready`` to first register              4.34 ns      8.0 - 3.4 - 0.26
+Clock to ``out_*`` pins                      4.34 ns      8.0 - 3.4 - 0.26
+Ring ports                                   29.7 ns      50 - 20 - 0.26, on ``ring_clk``
+============================================ ============ ================================================
+
+The flow of the grade (``flow/release_125.mk``) differs from release 1.2's
+in its functional constraints at 8.0 ns and in its repair margins, 0.15 ns
+at placement, after the tree and on the routed database, and 0.20 ns after
+global route, where release 1.2 uses 0 and 0.05 ns. The margins size the
+weak drivers of long nets that decided the grade's worst paths. The grade's
+window-advance loop closes with +0.745 ns at 8.0 ns (run G2), and its worst
+path with +0.240 ns, from the fetch controller's stage slot to a window
+register (the run record of the 125 MHz speed grade, sections 1 to 3).
 
 6. Floorplan
 ============

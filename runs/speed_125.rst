@@ -149,9 +149,10 @@ more capacitance. The paths that G1 left near zero were each one weak cell
 (``buf_1``, ``inv_1``, ``nor2_1``) driving 100 to 200 fF. Repair with 0.15 ns
 of margin at placement, after the tree and on the routed database, and
 0.20 ns after global route, sizes those drivers while the paths still have
-slack. G2 met 8.0 ns with +0.240 ns at sign-off, more than predicted, because
-the margin after global route also covered the nets that detailed routing
-lengthens. Hold stayed met and the power rose by the amounts of section 5.
+slack. G2 met 8.0 ns with +0.240 ns at sign-off, more than predicted. Its
+routed database came to the ECO stage with +0.12 ns on the extracted
+parasitics, and the ECO's repair to its 0.15 ns margin left +0.240 ns; G1's
+came with +0.04 ns, which its margin of 0 left as it was. Hold stayed met and the power rose by the amounts of section 5.
 The bank address net that failed in G1 came to 297.9 fF in G2, within the
 limit by 0.7%, with the same extraction as sign-off's.
 
@@ -264,3 +265,78 @@ hold buffers 0.004 mW. G1's power was not measured on its own, because its
 sign-off refused the workload at 8.51 ns. No useful skew
 was built, so none of it went there. The rest of the budget, 3.09 mW
 against the measured figure, is unused.
+
+6. Tried and dropped, and not tried
+===================================
+
+- The synthesis target of 6.6 ns (M1) gave release 1.2's netlist byte for
+  byte, because the ABC script does not read it. It was dropped, and the
+  comment of ``flow/config.mk`` and the specification's section 5 now say
+  that the target has no effect.
+- Balancing the tree by measured delay (M2, run T5) moved the skew by 14 ps
+  and the slack not at all. It stays in ``flow/clock_tree.py`` behind
+  ``CLOCK_TREE_BALANCE_ROUNDS``, which no release sets.
+- Useful skew for the window registers and the SRAM capture registers was
+  not built. After M3 no class fails, the window registers keep +0.240 ns
+  and the SRAM read capture +1.164 ns, which the early SRAM clock of
+  release 1.2 already gives it. A later clock on the window registers would
+  take slack from the loop's issue and staging control, which they launch.
+- Placement of the window and lanes against their fan-in was not tried.
+  The picture of G2's worst paths (``runs/moura_pse_125.png``) shows them
+  running from the fetch controller and the window in the east half across
+  the lanes, and this is the next measure should a faster grade be asked
+  for.
+- No RTL was changed, since every class closes by the flow with logic depth
+  to spare.
+
+7. Result
+=========
+
+G2 is the grade's layout, and its sign-off with ``--record`` (commit
+860c98f's flow, build ``build/moura_pse_125``) ended SIGNOFF PASS, 31 checks
+passed. Its figures against the locked limits are given in the following
+table. The window-loop, scan enable, spare cell and clock figures are those
+of the project's own scripts on G2's database.
+
+====================================== ========================= ====================
+Target                                 Limit                     G2
+====================================== ========================= ====================
+Setup, func, slow                      not below zero at 8.0 ns  +0.240 ns
+Hold, func and shift, fast             not below zero            +0.026 ns
+Setup, shift, slow                     not below zero at 50 ns   +25.955 ns
+Port budgets (source, output, mesh,    in ns as release 1.2      met (slack checks)
+ring)
+Workload power                         at most 32.0 mW           28.91 mW
+Clock network power                    at most 10.0 mW           6.07 mW
+Static IR drop                         3% per rail               0.110% (1.33 mV)
+Die area                               at most 2,505,000 um2     2,504,598 um2
+Groups per cycle, throughput margin,   -, at least 1.0, 0        0.977, 1.034, 0
+excess stalls
+Groups per microsecond                 reported                  122.1 (114.8 at
+                                                                 8.51 ns)
+Register clock slew, typical           at most 140 ps            112 ps
+Port registers against the mean        within 500 ps             within 0.274 ns
+arrival
+Window-advance loop, slow              reported against 8.51 ns  +0.745 ns (R2:
+                                                                 +0.629 ns at 8.51)
+Scan enable insertion, slow            at most 5.0 ns            1.768 ns
+Scan enable hold at the SE pins, fast  met                       +0.513 ns
+Spare cells, reach                     within 150 um             139.5 um
+DRC, LVS, antennas                     clean                     clean
+Pins, pin order, outline               release 1.2's             unchanged (frozen
+                                                                 check)
+====================================== ========================= ====================
+
+Open after the grade:
+
+- The hold margin at the fast corner is +0.026 ns, from a scan input to a
+  staging register's scan data pin, against release 1.2's +0.064 ns.
+- The bank address net ``u_line_buffer.u_bank_even_hi.write_address[2]``
+  loads its register with 297.9 fF against the limit of 300 fF at the slow
+  corner. The ECO stage sizes drivers only over the limit, so a rebuild
+  whose routing lengthens that net by 1% would fail the electrical check,
+  as G1 did.
+- The skew at the slow corner is 0.524 ns against release 1.2's 0.452 ns,
+  most of it from the H-tree's top split (section 4).
+- The final stage's own hold figure times both corners in one session and
+  reads +0.050 ns where sign-off, one corner at a time, gives +0.026 ns.

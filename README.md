@@ -4,7 +4,8 @@ Moura-PSE is the gray-level pixel shift-and-scale engine of a laser direct
 imager's data-path chip, one of four engines, one per exposure head. It
 resamples a source strip through a per-area affine map plus an interpolated
 distortion mesh with six bilinear lanes, and is hardened flat as the level
-`moura_pse` on IHP SG13G2 at 117.5 MHz (8.51 ns): 35,667 logic cells from
+`moura_pse` on IHP SG13G2 at 117.5 MHz (8.51 ns), and as a 125 MHz (8.0 ns)
+speed grade of the same netlist: 35,667 logic cells from
 synthesis, four two-port 512x32 line-buffer banks and one single-port 256x32
 mesh store, in a die of 3,312.96 x 756.00 um.
 
@@ -135,6 +136,57 @@ The power, timing, IR, port and DRC figures are sign-off's on R2's build
 figures are those of the project's own scripts, which `make signoff` runs
 on release 1.2's database, and which all passed on R2's.
 
+## 125 MHz speed grade and release 2.0
+
+The 125 MHz grade (`make release-125`) rebuilds release 1.2's netlist in
+`build/moura_pse_125` at a core period of 8.0 ns, with the settings of
+`flow/release_125.mk` over release 1.2's: functional constraints at 8.0 ns
+(`constraints/moura_pse_125.func.sdc`) and repair margins of 0.15 ns (0.20 ns
+after global route). Its pins, pin order and outline are release 1.2's, so
+the chip can take it in release 1.2's place, and its port budgets keep their
+values in ns. Its sign-off configuration, `signoff/moura_pse_125.toml`,
+includes `signoff/moura_pse_125.limits.toml` and not the 8.51 ns limits.
+The path classes before and after, each measure with its predicted and
+measured slack, the tree and the power are in `runs/speed_125.rst`, and the
+integration notes give what changes for the chip (section 12).
+
+![125 MHz grade, upper clock tree and the 40 worst paths, run G2](runs/moura_pse_125.png)
+
+The picture is the routed layout of run G2 with the upper clock tree (the
+H-tree, taps and SRAM buffers in yellow, the local nets in green) and the
+nets and cells of the 40 worst setup paths at the slow corner in cyan,
+which run from the fetch controller and window in the east half to the
+lanes. The grade's targets against its figures are given in the following
+table.
+
+| Target | Requirement | Release 1.2 (R2) at 8.0 ns | Grade (G2) |
+|---|---|---|---|
+| Functional setup, slow, 8.0 ns | not below zero | -0.278 ns, 16 endpoints | +0.240 ns |
+| Hold, func and shift, fast | not below zero | +0.051 ns | +0.026 ns |
+| Shift setup at 20 MHz | not below zero | - | +25.955 ns |
+| Workload power at 8.0 ns | at most 32.0 mW | 27.58 mW at 8.51 ns | 28.91 mW |
+| Clock network power | at most 10.0 mW | 5.73 mW at 8.51 ns | 6.07 mW |
+| Groups per microsecond | reported | 114.8 at 8.51 ns | 122.1 |
+| Throughput margin, excess stalls | at least 1.0, 0 | 1.034, 0 | 1.034, 0 |
+| Window-advance loop, slow | reported against +0.629 ns at 8.51 ns | +0.119 ns | +0.745 ns |
+| Register clock pin slew, typical | at most 140 ps | 115 ps | 112 ps |
+| Port registers against the mean clock arrival | within 500 ps | 0.261 ns | 0.274 ns |
+| `clk` insertion, mean, slow / typical / fast | balanced by the chip | 1.875 / 1.172 / 0.743 ns | 1.804 / 1.124 / 0.710 ns |
+| `clk` skew, slow / typical / fast | reported | 0.452 / 0.269 / 0.157 ns | 0.524 / 0.323 / 0.188 ns |
+| Scan enable insertion, slow; hold at the SE pins, fast | at most 5.0 ns; met | 1.584 ns; +0.464 ns | 1.768 ns; +0.513 ns |
+| Spare cells, reach | within 150 um | 138.7 um | 139.5 um |
+| Static IR drop | 3% per rail | 0.076% | 0.110% (1.33 mV) |
+| Die, pins, outline | release 1.2's | - | unchanged (frozen check) |
+| DRC, LVS, antennas | clean | clean | clean |
+
+The grade's timing, power, IR, port and DRC figures are sign-off's on G2's
+build (run with `--record` at commit 860c98f, SIGNOFF PASS, 31
+checks, the first record of the grade's configuration). The column of
+release 1.2 at 8.0 ns is `scripts/report_path_classes.sh` on R2's final
+database at 8.0 ns. The window-loop, scan enable, spare cell and clock figures
+are those of the project's own scripts, which `make signoff` runs on the
+grade's database.
+
 ## Hand-off views
 
 `make views` writes the views of release 1.0 from the final database into
@@ -180,6 +232,11 @@ scan enable in its flow, shares tie cells and places spare cells, and its
 own scripts, the spare cell report and the power split among them, pass on
 its database. `make FLOW_RELEASE=1v2 spares-selftest` and
 `make power-split-selftest` show those two failing on a damaged input.
+The 125 MHz grade closes 8.0 ns by the flow alone, with the same RTL and
+netlist, and its own scripts, the path class report among them, pass on its
+database; `make FLOW_RELEASE=1v2 window-registers-selftest` shows the
+window-loop and path class reports refusing a database whose window gate
+clone is renamed out of the pattern that finds its registers.
 
 Open, and stated where it matters:
 
@@ -206,8 +263,10 @@ Open, and stated where it matters:
   both.
 - Release 1.2's clock tree is balanced by structure, not by measured delay,
   and its skew is 0.452 ns at the slow corner against release 1.1's 0.380 ns.
-  The trunk level, one buffer over up to eight leaves across 400 um, gives
-  most of it.
+  Release 1.2's record put most of it at the trunk level; split by tree level
+  on R2's extracted layout, the largest share is the H-tree's top split,
+  whose two halves' mean arrivals lie 0.089 ns apart (`runs/speed_125.rst`,
+  section 4).
 - The power figures rest on the SRAMs' Liberty power tables and the
   workload's activity from sign-off's own simulation. The registers' own
   12.7 mW and the SRAMs' 3.4 mW are unchanged by release 1.2. An RTL change
@@ -220,6 +279,30 @@ Open, and stated where it matters:
   because ECO 1's script stays as it is for release 1.1 to rebuild exactly.
 - The spare cells have been placed and checked for reach, and no change has
   been made with them yet.
+- The 125 MHz grade keeps +0.026 ns of hold at the fast corner (a scan
+  input to a staging register's scan data pin), and one bank address net
+  loads its register with 297.9 fF against the limit of 300 fF at the slow
+  corner; the ECO stage sizes only drivers over the limit, and G1, built
+  with release 1.2's margins, failed that check by 0.5 fF. Its skew at the
+  slow corner is 0.524 ns, most of it from the H-tree's top split, which
+  the tree stage balances by geometry. Useful skew and placement of the
+  window and lanes against their fan-in were not tried, since no class
+  fails (`runs/speed_125.rst`, section 6). The tree stage's balancing by
+  measured delay (`CLOCK_TREE_BALANCE_ROUNDS`) was tried and gained nothing;
+  no release sets it.
+- The final stage's own hold figure times both corners in one session and
+  reads higher than sign-off's, which times one corner at a time (G2:
+  +0.050 against +0.026 ns). The run table gives the final stage's figure.
+- The flow hands synthesis a delay target (`SYNTH_TARGET_PS`) that its ABC
+  script does not read, so the netlist does not depend on the period; the
+  specification (section 5) says so.
+- Until this grade, the window-advance loop report found the window
+  registers through the window gate's own name only, and release 1.2's tree
+  clones that gate, so on release 1.2 it counted 1 window register of 193
+  and left the others' paths out. R2's figure of +0.629 ns at 8.51 ns stands,
+  since its worst path ends at an issue and staging control register, which
+  the report did count; the report now takes the clones and fails on a
+  window register that no set holds.
 - Mutant 7 (the fetch controller's `last_top`) is caught by the `backtrack`
   run through its random sink stalls, and a different random sequence can
   turn its mismatches into a hang, which still counts as caught.
@@ -291,11 +374,15 @@ builds the placed database in `build/moura_pse`, `make final` the routed one
 and the GDS, `make eco1` ECO 1 on release 1.0's final database,
 `make release-1v2` release 1.2 with its views and picture in
 `build/moura_pse_1v2` (the flow's targets build it with `FLOW_RELEASE=1v2`),
-`make views` the hand-off views of all three releases, and `make signoff`
-rebuilds everything, both ECOs included, and runs the whole sign-off of
-release 1.0, ECO 1 and release 1.2, each with the project's own scripts.
-Release 1.2 is built beside release 1.0 at 6 threads and signed off beside
-ECO 1. `make proofs` runs the formal proof of section 7.4 of the
+`make release-125` the 125 MHz grade in `build/moura_pse_125`
+(`FLOW_RELEASE=125`), `make views` the hand-off views of all four, and
+`make signoff` rebuilds everything, both ECOs included, and runs the whole
+sign-off of release 1.0, ECO 1, release 1.2 and the grade, each with the
+project's own scripts. Release 1.2 and then the grade are built beside
+release 1.0 at 6 threads; the grade is signed off once it and release 1.2's
+database exist, and release 1.2 beside ECO 1.
+`scripts/report_path_classes.sh DATABASE FUNC_SDC` times a final database by
+path class and port interface. `make proofs` runs the formal proof of section 7.4 of the
 specification, and `make area-report` and `make pin-report` read the final
 database.
 
@@ -318,5 +405,5 @@ IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform files in
 | `constraints/` | SDC by mode |
 | `flow/`, `Makefile` | Flow stages and settings |
 | `views/` | Committed LEF and Liberty views |
-| `signoff/` | Sign-off configurations of releases 1.0, 1.1 (ECO 1) and 1.2, and locked limits |
+| `signoff/` | Sign-off configurations of releases 1.0, 1.1 (ECO 1), 1.2 and the 125 MHz grade, and locked limits |
 | `runs/` | Run table, run records, layout picture, report excerpts |
