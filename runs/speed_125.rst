@@ -327,6 +327,16 @@ Pins, pin order, outline               release 1.2's             unchanged (froz
                                                                  check)
 ====================================== ========================= ====================
 
+The project's own scripts were run on G2's database one by one before
+``make signoff`` ran them: the scan shift simulation (9 chains, 1,332
+shift cycles), the four-state check on the final netlist, the flow check,
+the window-loop report, the scan enable report, the spare cell report, the
+path class report and the power split (all passed). ``make FLOW_RELEASE=125
+views-selftest`` refused all 20 damaged copies of G2's views and passed the
+intact one, and ``make FLOW_RELEASE=125 window-registers-selftest`` saw the
+window-loop and path class reports refuse G2's database with a window gate
+clone renamed.
+
 Open after the grade:
 
 - The hold margin at the fast corner is +0.026 ns, from a scan input to a
