@@ -50,7 +50,7 @@ Lane pixel select      -0.061   156       2       -0.065    fanout and wire: 9 b
                                                             ``l0_ready`` to all six lanes
 Fetch and allocation   -0.278   47        12      -2.200    wire: ``inv_1`` 1.10 ns into 226 fF, from a
 control                                                     release slot flag
-Coordinate generator   +0.392   86        0       0         logic depth (41 logic cells), 0.22 ns clock skew
+Coordinate generator   +0.392   86        0       0         clock skew 0.22 ns, on 41 cells (37 logic)
 Other                  +1.225   9         0       0         -
 ====================== ======== ========= ======= ========= ==================================================
 
@@ -60,14 +60,17 @@ wire; buffers taking over a quarter of the data path are a fanout tree; a
 capture clock over 0.1 ns early is clock skew; wire over a quarter of the
 path is wire; the rest is logic depth.
 
-Every failing class fails for one reason: a cell of the smallest drive
-(``inv_1``, ``nor2_1``, ``nor3_1``) drives 85 to 226 fF of wire and takes
-0.9 to 1.4 ns for one stage. At 8.51 ns those paths had slack, so repair
-never looked at them. The worst path, from ``release_slot_odd[0]_reg`` to
+The failing classes fail on wire, not on logic depth. In the fetch control
+and the clock gate enables a cell of the smallest drive (``inv_1``,
+``nor3_1``) drives 85 to 226 fF of wire and takes 1.1 to 1.4 ns for one
+stage, and the window-advance loop's worst paths have the same shape with
+0.91 ns. The lane select fails on its fanout tree: ``l0_ready`` of lane 0
+reaches all six lanes through 9 buffers that take 2.33 ns. At 8.51 ns those
+paths had slack, so repair never looked at them. The worst path, from ``release_slot_odd[0]_reg`` to
 ``u_fetch_ctrl.alloc_beat[7]_reg``, also launches on a stand-in branch that
 is 0.19 ns later than its capture branch below a cloned gate, and the lane
 select path loses 0.14 ns the same way. Logic depth fails nowhere: the
-deepest class, the coordinate generator, keeps +0.392 ns with 41 logic cells.
+deepest class, the coordinate generator, keeps +0.392 ns with 37 logic cells.
 
 The window-advance loop report (``scripts/report_window_loop.sh``), which
 defines the loop by its sources as well as its ends, gives +0.119 ns at
@@ -152,8 +155,8 @@ of margin at placement, after the tree and on the routed database, and
 slack. G2 met 8.0 ns with +0.240 ns at sign-off, more than predicted. Its
 routed database came to the ECO stage with +0.12 ns on the extracted
 parasitics, and the ECO's repair to its 0.15 ns margin left +0.240 ns; G1's
-came with +0.04 ns, which its margin of 0 left as it was. Hold stayed met and the power rose by the amounts of section 5.
-The bank address net that failed in G1 came to 297.9 fF in G2, within the
+came with +0.04 ns, which its margin of 0 left as it was. Hold stayed met,
+and the power rose by the amounts of section 5. The bank address net that failed in G1 came to 297.9 fF in G2, within the
 limit by 0.7%, with the same extraction as sign-off's.
 
 3. Path classes before and after

@@ -364,6 +364,22 @@ commit 17319bc, ended `make signoff: PASS for release 1.0, ECO 1 and release
 script passing, and final databases byte for byte S6's, C1's and R2's
 (`runs/signoff_s9.rst`).
 
+## Release 2.0
+
+Release 2.0 is the 125 MHz speed grade: commit 0a29d32 with the layout of
+run G2. `signoff run signoff/moura_pse_125.toml --release` on G2's build at
+that commit ended SIGNOFF PASS with nothing pending, 32 checks passed
+(`runs/release_2_0.rst`); the kit's extra DRC rules, left out of a release
+of this size, passed on the same layout in G2's sign-off. It meets 8.0 ns
+with +0.240 ns of setup at the slow corner and +0.026 ns of hold at the fast
+corner, draws 28.91 mW on the workload at 8.0 ns (clock 6.07 mW) against
+32.0 and 10.0 mW, and delivers 122.1 output groups per microsecond against
+release 1.2's 114.8. Its views are those of `build/moura_pse_125/views`,
+with the committed LEF and Liberty files under `views/` named
+`moura_pse_125*`, and the integration notes give what changes against
+release 1.2 (section 12). Releases 1.0, 1.1 and 1.2 stay buildable and
+signed off from the same checkout.
+
 ## Use
 
 The test command is `make ci`. It runs the model tests, the sign-off
