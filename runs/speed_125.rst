@@ -129,10 +129,12 @@ and gave release 1.2's netlist byte for byte: the ABC script of
 ``flow/synth.tcl`` maps for the least delay and does not read the target.
 The setting was therefore dropped, and the grade's netlist is release 1.2's.
 G1 met 8.0 ns with +0.040 ns, and every class of section 1 closed, but by
-little. Its sign-off failed on two other counts: the workload ran ``clk`` at
-the bench's default of 8.51 ns, which sign-off refuses for a mode signed off
-at 8.0 ns, and one bank address register's output net came to 300.5 fF
-against the limit of 300 fF at the slow corner.
+little. Its sign-off (27 checks passed) failed on two other counts. The
+workload ran ``clk`` at the bench's default of 8.51 ns, which sign-off
+refuses for a mode signed off at 8.0 ns, so the power, IR and goals checks
+failed with it; the grade's configuration now gives the bench its period
+(``+period_ns=8.0``). And one bank address register's output net came to
+300.5 fF against the limit of 300 fF at the slow corner (electrical).
 
 M2. Balancing by measured delay (``CLOCK_TREE_BALANCE_ROUNDS``, section 4)
 times the tree at the slow corner after its slew sizing and resizes, from
