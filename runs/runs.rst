@@ -72,6 +72,10 @@ T5    working    6       125 MHz      +0.001   0.000     +0.052  0         -    
 G2    working    6       125 MHz,     +0.240   0.000     +0.050  0         0         35,667   600,889   3,292.80 x 733.32
       tree               GDS, signed
                          off
+S10   0a29d32    6       1.0, ECO 1,  +0.094   0.000     +0.047  0         0         35,667   600,889   3,292.80 x 733.32
+                         1.2 and      +0.077   0.000     +0.046  n/a       0
+                         125 MHz      +0.231   0.000     +0.051  0         0
+                         signed off   +0.240   0.000     +0.050  0         0
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -118,7 +122,9 @@ placement through global route. Their slack is the final stage's, on its
 extracted parasitics; that stage times both corners in one session, and its
 hold reads higher than sign-off's (G1: +0.052 against +0.032 ns). G2's
 sign-off with ``--record`` wrote the record of the grade's configuration
-(speed_125.rst).
+(speed_125.rst). S10 is ``make signoff`` of the three releases and the
+grade from a clean checkout of commit 0a29d32 (signoff_s10.rst), whose
+lines give 1.0, ECO 1, 1.2 and the grade in that order.
 S7 was ``make signoff`` of both releases from a clean checkout. Release 1.0
 passed with S6's figures, and ECO 1 failed because its sub-make rebuilt
 release 1.0's final database without the ECO stage's sizing

@@ -378,7 +378,11 @@ release 1.2's 114.8. Its views are those of `build/moura_pse_125/views`,
 with the committed LEF and Liberty files under `views/` named
 `moura_pse_125*`, and the integration notes give what changes against
 release 1.2 (section 12). Releases 1.0, 1.1 and 1.2 stay buildable and
-signed off from the same checkout.
+signed off from the same checkout. Run S10, `make signoff` from a clean
+checkout of commit 0a29d32, ended `make signoff: PASS for release 1.0, ECO 1,
+release 1.2 and the 125 MHz grade` in 134 minutes: all four SIGNOFF PASS (31,
+32, 32 and 32 checks), every own script passing, and final databases byte
+for byte S6's, C1's, R2's and G2's (`runs/signoff_s10.rst`).
 
 ## Use
 
