@@ -299,7 +299,11 @@ against the measured figure, is unused.
 
 G2 is the grade's layout, and its sign-off with ``--record`` (commit
 860c98f's flow, build ``build/moura_pse_125``) ended SIGNOFF PASS, 31 checks
-passed. Its figures against the locked limits are given in the following
+passed. The release run on G2's build at commit 0a29d32 ended SIGNOFF PASS
+with nothing pending (the run record of release 2.0), and run S10, ``make
+signoff`` from a clean checkout of the same commit, rebuilt G2's final
+database byte for byte (MD5 212382c2) beside the three releases, all four
+signed off (the run record of S10). Its figures against the locked limits are given in the following
 table. The window-loop, scan enable, spare cell and clock figures are those
 of the project's own scripts on G2's database.
 

@@ -233,8 +233,8 @@ own scripts, the spare cell report and the power split among them, pass on
 its database. `make FLOW_RELEASE=1v2 spares-selftest` and
 `make power-split-selftest` show those two failing on a damaged input.
 The 125 MHz grade closes 8.0 ns by the flow alone, with the same RTL and
-netlist, and its own scripts, the path class report among them, pass on its
-database; `make FLOW_RELEASE=1v2 window-registers-selftest` shows the
+netlist, is released as release 2.0, and its own scripts, the path class
+report among them, pass on its database; `make FLOW_RELEASE=1v2 window-registers-selftest` shows the
 window-loop and path class reports refusing a database whose window gate
 clone is renamed out of the pattern that finds its registers.
 
