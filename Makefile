@@ -7,6 +7,7 @@ SHELL       := /bin/bash
 
 include flow/config.mk
 include flow/eco1.mk
+include flow/eco2.mk
 
 # Release 1.2 is built by the same rules, with its own settings and build
 # folder, when FLOW_RELEASE=1v2 is given.
@@ -57,7 +58,7 @@ finish   = mv $@.tmp $@
         signoff-checks signoff-checks-eco1 eco views-selftest eco1 \
         views-1v0 views-eco1 eco1-except views-1v2 release-1v2 release-views signoff-checks-1v2 \
         release-picture release-125 release-picture-125 views-125 signoff-checks-125 \
-        window-registers-selftest
+        window-registers-selftest eco2-source eco2-model eco2-synth eco2-build eco2
 all: place
 FORCE:
 
@@ -432,6 +433,91 @@ eco1-except: $(ECO1_BUILD)/eco1_tree.odb
 	python3 scripts/write_frozen_except.py $(ECO1_REPORTS)/eco1_removed.txt signoff/$(DESIGN_NAME)_eco1.except.toml
 
 eco1: $(ECO1_BUILD)/final.gds $(ECO1_REPORTS)/scan_enable_1v0.png $(ECO1_REPORTS)/scan_enable_eco1.png
+
+# ----------------------------------------------------------------------------
+# ECO 2: range error at the right edge (release 2.1)
+# ----------------------------------------------------------------------------
+# Release 2.1's sources are a copy of the frozen ones with the patches of
+# eco/ applied, and its cases are written by the copy's own model. Release
+# 2.1's design file names the copy.
+ECO2_STAMPS := $(ECO2_BUILD)/stamps
+ECO2_LOGS   := $(ECO2_BUILD)/logs
+
+$(ECO2_STAMPS)/eco2_source: FORCE
+	@$(call stamp,$(ECO2_FROZEN) $(ECO2_PATCHES),)
+
+$(ECO2_SOURCE)/cases.log: $(ECO2_STAMPS)/eco2_source
+	@rm -rf $(ECO2_SOURCE) && mkdir -p $(ECO2_SOURCE)
+	@cp -r rtl tb model tests $(ECO2_SOURCE)/
+	@find $(ECO2_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO2_PATCHES); do \
+	  patch -p1 -s -d $(ECO2_SOURCE) --no-backup-if-mismatch < $$patch \
+	    || { echo "[ERROR FLOW] $$patch does not apply"; rm -rf $(ECO2_SOURCE); exit 1; }; \
+	done
+	@python3 $(ECO2_SOURCE)/model/make_cases.py --out $(ECO2_SOURCE)/tests/cases > $@.tmp \
+	  || { cat $@.tmp; exit 1; }
+	@$(finish)
+	@echo "eco2 source: $(ECO2_PATCHES) applied to a copy in $(ECO2_SOURCE)"
+
+eco2-source: $(ECO2_SOURCE)/cases.log
+
+# The model's own tests on the copy
+eco2-model: $(ECO2_SOURCE)/cases.log
+	python3 -m pytest -q $(ECO2_SOURCE)/tests/test_model.py
+
+# Release 2.1's netlist: the copy synthesized with the grade's settings, by
+# the flow's own rule in a make that builds in the ECO's folder
+ifneq ($(BUILD),$(ECO2_BUILD))
+$(ECO2_BUILD)/1_synth.v: $(ECO2_SOURCE)/cases.log FORCE
+	@$(MAKE_125) BUILD=$(ECO2_BUILD) DESIGN_JSON=$(ECO2_DESIGN) synth
+endif
+
+eco2-synth: $(ECO2_BUILD)/1_synth.v
+
+# The ECO runs on release 2.0's final database with the grade's settings, so
+# its stages are made under FLOW_RELEASE=125. Release 2.0's database is an
+# input of the stamp, not a prerequisite, so that the ECO never rebuilds it.
+ECO2_REPORTS  := $(ECO2_BUILD)/reports
+ECO2_ENV      := BUILD_DIR=$(ECO2_BUILD) REPORT_DIR=$(ECO2_REPORTS)
+ECO2_SETTINGS  = ECO2_CLUSTER_WEST ECO2_CLUSTER_EAST ECO2_CLUSTER_SOUTH ECO2_CLUSTER_FINAL ECO2_LOAD_GATE \
+                 ECO2_TARGET SPARE_PREFIX GRT_LAYER_ADJUSTMENTS CTS_MIN_LAYER NUM_THREADS $(ROUTE_SETTINGS)
+run_eco2       = echo "$(2)"; mkdir -p $(ECO2_LOGS) $(ECO2_REPORTS); \
+                 $(1) > $(ECO2_LOGS)/$(2).log 2>&1 || { tail -n 30 $(ECO2_LOGS)/$(2).log; exit 1; }
+eco2_release   = @test "$(FLOW_RELEASE)" = 125 || { echo "[ERROR FLOW] run as make eco2"; exit 1; }
+
+$(ECO2_STAMPS)/eco2_route: FORCE
+	$(eco2_release)
+	@test -f $(BUILD_125)/final.odb || { echo "[ERROR FLOW] ECO 2 starts from $(BUILD_125)/final.odb"; exit 1; }
+	@$(call stamp,$(BUILD_125)/final.odb flow/eco2_range_edge.py flow/flow_common.py,$(ECO2_SETTINGS))
+
+$(ECO2_BUILD)/eco2_route.odb: $(ECO2_STAMPS)/eco2_route
+	@$(call run_eco2,$(ECO2_ENV) $(OPENROAD_PY) flow/eco2_range_edge.py $(BUILD_125)/final.odb \
+	  $(ECO2_BUILD)/eco2_netlist.odb $@.tmp \
+	  $(ECO2_REPORTS)/eco2.txt $(ECO2_REPORTS)/eco2_used_spares.txt,eco2_route)
+	@$(finish)
+	@cat $(ECO2_REPORTS)/eco2.txt
+
+$(ECO2_STAMPS)/eco2_final: $(ECO2_STAMPS)/eco2_route FORCE
+	@$(call stamp,$< flow/final.tcl flow/report_timing.tcl flow/clock_report.tcl $(SDC_FLOW) $(RCX_RULES),FILL_CELLS)
+
+$(ECO2_BUILD)/final.odb: $(ECO2_STAMPS)/eco2_final $(ECO2_BUILD)/eco2_route.odb
+	@$(call run_eco2,$(ECO2_ENV) FINAL_INPUT=eco2_route $(OPENROAD) flow/final.tcl,eco2_final)
+	@for corner in slow typ fast; do \
+	  $(call run_eco2,$(ECO2_ENV) CLOCK_CORNER=$$corner CLOCK_INPUT=$@.tmp CLOCK_SDC=$(SDC_FLOW) \
+	    CLOCK_REPORT=$(ECO2_REPORTS)/final_clock_$$corner.txt $(OPENROAD) flow/clock_report.tcl,eco2_clock_$$corner); \
+	done
+	@$(finish)
+	@cat $(ECO2_REPORTS)/final_summary.txt
+
+$(ECO2_BUILD)/final.gds: $(ECO2_BUILD)/final.odb
+	@$(call run_eco2,klayout -zz -r flow/gds.py -rd def_file=$(ECO2_BUILD)/final.def -rd gds_file=$@.tmp,eco2_gds)
+	@$(finish)
+	@grep -E "^gds " $(ECO2_LOGS)/eco2_gds.log
+
+eco2-build: $(ECO2_BUILD)/final.gds
+
+eco2: eco2-synth
+	$(MAKE_125) eco2-build
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -816,3 +902,8 @@ clean-flow:
 # ----------------------------------------------------------------------------
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# ECO 2 checks
+# ----------------------------------------------------------------------------
+include flow/eco2_bench.mk flow/eco2_masks.mk flow/eco2_spares.mk
