@@ -58,7 +58,7 @@ finish   = mv $@.tmp $@
         signoff-checks signoff-checks-eco1 eco views-selftest eco1 \
         views-1v0 views-eco1 eco1-except views-1v2 release-1v2 release-views signoff-checks-1v2 \
         release-picture release-125 release-picture-125 views-125 signoff-checks-125 \
-        window-registers-selftest eco2-source eco2-model eco2-synth eco2-build eco2
+        window-registers-selftest eco2-source eco2-model eco2-synth eco2-build eco2 eco2-target eco2-views views-eco2 signoff-checks-eco2
 all: place
 FORCE:
 
@@ -514,10 +514,47 @@ $(ECO2_BUILD)/final.gds: $(ECO2_BUILD)/final.odb
 	@$(finish)
 	@grep -E "^gds " $(ECO2_LOGS)/eco2_gds.log
 
-eco2-build: $(ECO2_BUILD)/final.gds
+# Picture of the used spare gates, the new nets and the tapped ones
+$(ECO2_STAMPS)/eco2_picture: $(ECO2_STAMPS)/eco2_final FORCE
+	@$(call stamp,$< flow/eco2_picture.tcl,)
 
-eco2: eco2-synth
+$(ECO2_REPORTS)/eco2.png: $(ECO2_STAMPS)/eco2_picture $(ECO2_BUILD)/final.odb
+	@$(call run_eco2,PICTURE_INPUT=$(ECO2_BUILD)/final.odb PICTURE_USED=$(ECO2_REPORTS)/eco2_used_spares.txt \
+	  PICTURE_OUTPUT=$@ openroad -gui -no_init -threads $(NUM_THREADS) flow/eco2_picture.tcl,eco2_picture)
+	@grep -E "^picture:" $(ECO2_LOGS)/eco2_picture.log
+
+eco2-build: $(ECO2_BUILD)/final.gds $(ECO2_REPORTS)/eco2.png
+
+# What synthesis added for the change, the ECO's target. It must show no new
+# register or clock sink before the ECO runs.
+$(ECO2_REPORTS)/eco2_target.txt: $(ECO2_BUILD)/1_synth.v flow/eco2_target.py
+	@mkdir -p $(ECO2_REPORTS) $(ECO2_LOGS)
+	python3 flow/eco2_target.py $(BUILD_125)/1_synth.v $(ECO2_BUILD)/1_synth.v $(ECO2_TARGET) $@.tmp > $(ECO2_LOGS)/eco2_target.log \
+	  || { cat $(ECO2_LOGS)/eco2_target.log; exit 1; }
+	@$(finish)
+	@tail -n 1 $(ECO2_LOGS)/eco2_target.log
+
+eco2-target: $(ECO2_REPORTS)/eco2_target.txt
+
+eco2: eco2-target
 	$(MAKE_125) eco2-build
+
+# ----------------------------------------------------------------------------
+# Release 2.1 views
+# ----------------------------------------------------------------------------
+# The set of release 2.0, from the ECO's database, with the grade's
+# constraints and release 1.2's shift constraints.
+ECO2_VIEWS := $(ECO2_BUILD)/views
+
+$(ECO2_STAMPS)/10_views: $(ECO2_STAMPS)/eco2_final FORCE
+	$(eco2_release)
+	@$(call view_stamp,$(SDC_SHIFT),VIEW_MODELS)
+
+$(ECO2_VIEWS)/$(DESIGN_NAME).shift.sdc: private LOGS := $(ECO2_LOGS)
+$(ECO2_VIEWS)/$(DESIGN_NAME).shift.sdc: $(ECO2_STAMPS)/10_views $(ECO2_BUILD)/final.odb $(ECO2_BUILD)/final.gds
+	$(call write_views,$(ECO2_BUILD),$(SDC_SHIFT),$(VIEW_MODELS))
+
+eco2-views: $(ECO2_VIEWS)/$(DESIGN_NAME).shift.sdc
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -587,7 +624,9 @@ views-1v2:
 views-125:
 	$(MAKE_125) release-views
 release-views: $(VIEWS)/$(DESIGN_NAME).shift.sdc
-views: views-1v0 views-eco1 views-1v2 views-125
+views-eco2: eco2
+	$(MAKE_125) eco2-views
+views: views-1v0 views-eco1 views-1v2 views-125 views-eco2
 
 # Each damaged copy of the views must fail the read-back check with the
 # expected message, and the intact copy must pass. The test reads the views
@@ -667,20 +706,25 @@ SIGNOFF_OUT_125  := build/signoff/$(DESIGN_NAME)-125
 SIGNOFF_125_LOG  := build/signoff_125.log
 
 # Release 1.2 and the 125 MHz grade are built one after the other beside
-# release 1.0 from the start (6 threads beside release 1.0's 8), and the
-# grade is signed off as soon as it and release 1.2's database, its frozen
-# start, exist. Release 1.2 is signed off beside ECO 1 once ECO 1's
-# database, its frozen start, exists.
-STATUS_FILES := build/release_1v2.status build/release_125.status build/signoff_125.status
+# release 1.0 from the start (6 threads beside release 1.0's 8). Once the
+# grade's database, the frozen start of both, exists, the grade is signed
+# off beside ECO 2, which is then built and signed off in turn. Release 1.2
+# is signed off beside ECO 1 once ECO 1's database, its frozen start, exists.
+STATUS_FILES := build/release_1v2.status build/release_125.status build/signoff_125.status \
+                build/release_eco2.status build/signoff_eco2.status
 
 signoff:
 	@test "$(BUILD)" = build/$(DESIGN_NAME) || { echo "[ERROR FLOW] sign-off reads build/$(DESIGN_NAME)"; exit 1; }
-	rm -rf $(BUILD) $(ECO1_BUILD) $(BUILD_1V2) $(BUILD_125) $(SIGNOFF_1V2_LOG) $(SIGNOFF_125_LOG) $(STATUS_FILES)
+	rm -rf $(BUILD) $(ECO1_BUILD) $(BUILD_1V2) $(BUILD_125) $(ECO2_BUILD) $(SIGNOFF_1V2_LOG) $(SIGNOFF_125_LOG) \
+	  $(ECO2_SIGNOFF_LOG) $(STATUS_FILES)
 	@mkdir -p build
 	@failed=""; \
 	{ $(MAKE_1V2) release-1v2 > build/release_1v2.log 2>&1; echo $$? > build/release_1v2.status; \
 	  $(MAKE_125) release-125 > build/release_125.log 2>&1; echo $$? > build/release_125.status; \
-	  $(MAKE_125) signoff-checks-125 > $(SIGNOFF_125_LOG) 2>&1; echo $$? > build/signoff_125.status; } & chain=$$!; \
+	  { $(MAKE_125) signoff-checks-125 > $(SIGNOFF_125_LOG) 2>&1; echo $$? > build/signoff_125.status; } & grade=$$!; \
+	  $(MAKE) --no-print-directory views-eco2 > build/release_eco2.log 2>&1; echo $$? > build/release_eco2.status; \
+	  $(MAKE_125) signoff-checks-eco2 > $(ECO2_SIGNOFF_LOG) 2>&1; echo $$? > build/signoff_eco2.status; \
+	  wait $$grade; } & chain=$$!; \
 	$(MAKE) --no-print-directory eco || failed="$$failed release-1.0-build"; \
 	$(MAKE) --no-print-directory signoff-checks || failed="$$failed release-1.0"; \
 	$(MAKE) --no-print-directory eco1 views-eco1 || failed="$$failed eco1-build"; \
@@ -696,8 +740,12 @@ signoff:
 	tail -n 5 build/release_125.log; \
 	[ "$$(cat build/signoff_125.status)" = 0 ] || failed="$$failed grade-125"; \
 	cat $(SIGNOFF_125_LOG); \
+	[ "$$(cat build/release_eco2.status)" = 0 ] || failed="$$failed release-2.1-build"; \
+	tail -n 5 build/release_eco2.log; \
+	[ "$$(cat build/signoff_eco2.status)" = 0 ] || failed="$$failed release-2.1"; \
+	cat $(ECO2_SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($$failed )"; exit 1; fi; \
-	echo "make signoff: PASS for release 1.0, ECO 1, release 1.2 and the 125 MHz grade"
+	echo "make signoff: PASS for release 1.0, ECO 1, release 1.2, the 125 MHz grade and release 2.1"
 
 # Sign-off of one database and the project's own checks of it: a shift
 # simulation through every chain, the floorplan and scan targets, the
@@ -770,6 +818,28 @@ signoff-checks-125:
 	    $(REPORT_DIR)/power_split.txt; \
 	  check path_classes bash scripts/report_path_classes.sh $(BUILD)/final.odb $(SDC_FLOW); \
 	  check x_check_netlist env X_CHECK_DIR=$(BUILD)/x_check bash tb/run_x_check.sh $(BUILD)/final.v;)
+
+# Release 2.1 adds the mask list against release 2.0 and the timing of the
+# paths through its changed nets, and takes the used spares to the spare
+# report. Its four-state check runs on its final netlist.
+ECO2_SIGNOFF_OUT := build/signoff/$(DESIGN_NAME)-eco2
+ECO2_SIGNOFF_LOG := build/signoff_eco2.log
+eco2_timing       = ECO2_TIMING_LIBS="$(LIB_$(1))" ECO2_TIMING_INPUT=$(ECO2_BUILD)/final.odb \
+                    ECO2_TIMING_SPEF=$(ECO2_BUILD)/final_$(2).spef ECO2_TIMING_SDC=$(SDC_FLOW) ECO2_TIMING_CORNER=$(2) \
+                    $(OPENROAD) flow/eco2_timing.tcl
+
+signoff-checks-eco2:
+	$(eco2_release)
+	$(call signoff_checks,$(DESIGN_NAME)_eco2,$(ECO2_BUILD),$(ECO2_SIGNOFF_OUT),$(ECO2_LOGS)/signoff,$(SDC_SHIFT),eco2,\
+	  check scan_enable bash scripts/report_scan_enable.sh $(ECO2_BUILD)/final.odb $(SDC_SHIFT); \
+	  check spares $(OPENROAD_PY) scripts/report_spares.py $(ECO2_BUILD)/final.odb $(ECO2_REPORTS)/eco2_used_spares.txt; \
+	  check power_split $(OPENROAD_PY) flow/report_power_split.py $(ECO2_BUILD)/final.odb $(ECO2_SIGNOFF_OUT) \
+	    $(ECO2_REPORTS)/power_split.txt; \
+	  check path_classes bash scripts/report_path_classes.sh $(ECO2_BUILD)/final.odb $(SDC_FLOW); \
+	  check x_check_netlist env X_CHECK_DIR=$(ECO2_BUILD)/x_check bash tb/run_x_check.sh $(ECO2_BUILD)/final.v; \
+	  check masks $(call compare_masks,$(ECO2_MASKS_OLD),$(ECO2_MASKS_NEW),$(ECO2_MASKS)); \
+	  check eco2_timing_slow $(call eco2_timing,SLOW,slow); \
+	  check eco2_timing_fast $(call eco2_timing,FAST,fast);)
 
 # ----------------------------------------------------------------------------
 # Checks

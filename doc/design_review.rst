@@ -72,3 +72,34 @@ S5   medium   Nothing marks where a new area starts, so the generator's     Each
 S6   medium   Interpolation at the last row and column has no defined       A neighbour beyond the last row or column takes the edge    ``areas_edges``, and the model tests
               neighbour                                                     pixel, and positions are clamped to the strip (2.2, 2.4)
 ==== ======== ============================================================ ============================================================ ==============================================
+
+3. ECO 2 plan review
+====================
+
+The plan of ECO 2, a ``range_error`` term for an output row whose first group
+lies on or past the last column, built from release 2.0's spare cells as a
+metal-only change, was reviewed from the requirements and the plan alone.
+Its findings are given in the following table.
+
+==== ======== ============================================================ ============================================================ ==============================================
+ID   Severity Failing case                                                 Fix                                                          Covered by
+==== ======== ============================================================ ============================================================ ==============================================
+E1   high     The ``rightedge`` case has a second strip wholly past the    In release 2.1's cases ``rightedge`` expects the flag, and   ``areas_edges`` in both selections, on the RTL
+              last column and expects a clear status. Under the new rule   ``rightinside`` keeps the old check: first group inside,     and both netlists of release 2.1
+              it sets ``range_error``, and expecting the flag there would  later groups past the edge and back, flag clear.
+              hide a wrong pulse from the later groups                     ``rightcolumn`` starts rows on and past the last column
+E2   high     The stage before the step clamp has no reset, so a term      The term is qualified by ``c_load``, as the existing one is  ``reset_core`` in release 2.1, with such a row
+              built from its registers alone sets the flag just after a    (2.2)                                                        just before the reset;
+              core reset when the last group taken was such a row's first                                                               ``make eco2-qualifier-selftest`` shows it
+                                                                                                                                        failing on RTL without the qualifier
+E3   high     Editing the shared RTL behind a define changes its text for  ``rtl/``, ``tb/``, ``model/`` and ``tests/`` stay as they    ``make signoff``: releases 1.0 to 2.0
+              every release and can lose the byte-equal rebuilds of the    are. ``make eco2-source`` applies the patches in ``eco/``    byte-equal to their earlier builds; the lock
+              frozen releases                                              to a copy, which release 2.1's design file names             check in CI
+E4   high     A 23-bit equality needs about 38 cells in six or more        The RTL compares ``X[22:14]`` with ``src_width - 1``         Equivalence of the ECO's layout against
+              clusters, and equivalence compares next-state functions from (exact, 2.2), which takes 23 spare gates in four clusters.   release 2.1's netlist; the ECO record's
+              free register states, so the layout cannot drop the fraction The reach and every path through a changed net are           predicted and measured slack
+              bits unless the RTL does                                     predicted before the route
+E5   medium   The spare report fails on release 2.1: used spares fail its  The report takes the ECO's list of used gates, checks them   The spare report on release 2.1's database;
+              tied-input check, and its reach over the remaining clusters  as connected and the rest as tied, and gives the reach of    ``make FLOW_RELEASE=125 spares-used-selftest``
+              is no longer a bar                                           each remaining gate type as a figure                         and the spares selftest
+==== ======== ============================================================ ============================================================ ==============================================

@@ -259,6 +259,13 @@ core reset, and ``overrun`` by the ring reset. The clamps behind
 ``range_error`` and ``extent_error`` are defined in the block specification,
 sections 2.2 and 2.3.
 
+From release 2.1, ``range_error`` is also set by an output row whose first
+group lies on or past the strip's last column, which draws the whole row from
+that column (block specification, section 2.2). The flag is set in the same
+cycle as the other range errors of that group, and a core reset clears it as
+before, also when such a row was the last one taken before the reset.
+Releases 1.0 to 2.0 leave it clear for such a row.
+
 3.6 Frames for a host
 ---------------------
 

@@ -91,8 +91,16 @@ first clamped to the range ``X_prev`` to ``X_prev + (16 << 14)``, where
 ``X_prev`` is the clamped position of the group before it, and then to at most
 ``(src_width - 1) << 14``. A group therefore never moves left of its
 predecessor nor more than 16 pixels to the right of it. ``range_error`` is set
-when ``X_raw`` is below zero or a step clamp changes the position. The clamp at
-the right edge is no error.
+when ``X_raw`` is below zero or a step clamp changes the position. Up to release
+2.0 the clamp at the right edge is no error.
+
+From release 2.1, ``range_error`` is also set when the first group of an
+output row has the clamped position ``X = (src_width - 1) << 14``, that is,
+when its ``X_raw`` is on or beyond the last column. Every later group of such a
+row is clamped to the same position, so the whole row is drawn from the last
+column. A later group that reaches the right edge still sets nothing. The
+compare takes only the integer part, ``X[22:14] == src_width - 1``, which is
+exact because the clamped position never exceeds ``(src_width - 1) << 14``.
 
 The group step is ``D = X_next - X``, where ``X_next`` is the clamped position
 of the next group of the same output row, and is 0 for the last group of a

@@ -59,6 +59,17 @@ step eco1_lock release_lock eco1
 step release_1v2_lock release_lock 1v2
 step grade_125_lock release_lock 125
 
+# Release 2.1: its sources are the frozen ones with the patches of eco/, so
+# its bench, coverage and mutants run on the patched copy
+eco2_function_checks() {
+    local out=build/signoff/ci-eco2-function
+    make --no-print-directory eco2-source eco2-model >build/ci-eco2-source.log 2>&1 \
+        || { tail -n 20 build/ci-eco2-source.log; return 1; }
+    signoff run signoff/moura_pse_eco2.toml --only "$SIGNOFF_FUNCTION" --out "$out" >build/ci-eco2-function.log 2>&1
+    verdict "$out/report.json" build/ci-eco2-function.log
+}
+step eco2_function eco2_function_checks
+
 # Four-state check of the control outputs after reset
 step x_check bash tb/run_x_check.sh
 

@@ -22,7 +22,7 @@ gds   = "build/moura_pse_eco2/final.gds"
 # ============================================================================
 # The workload runs clk at the grade's period.
 [power]
-workload = "test=workload +period_ns=8.0 +cases=build/moura_pse_eco2/source/tests/cases/"
+workload = "test=workload +period_ns=8.0"
 mode     = "func"
 
 # ============================================================================
