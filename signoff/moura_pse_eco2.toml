@@ -52,3 +52,34 @@ reason = "mux-D flops and chain stitching are added after synthesis; scan_out is
 start  = "build/moura_pse_125/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 reason = "release 2.1 is a metal-only change of release 2.0 that keeps its base masks"
+
+# ============================================================================
+# Committed hand-off views
+# ============================================================================
+[[rebuilt]]
+committed = "views/moura_pse_2v1.lef"
+built     = "build/moura_pse_eco2/views/moura_pse.lef"
+
+[[rebuilt]]
+committed = "views/moura_pse_2v1_func_slow.lib"
+built     = "build/moura_pse_eco2/views/moura_pse_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/moura_pse_2v1_func_typ.lib"
+built     = "build/moura_pse_eco2/views/moura_pse_func_typ.lib"
+
+[[rebuilt]]
+committed = "views/moura_pse_2v1_func_fast.lib"
+built     = "build/moura_pse_eco2/views/moura_pse_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/moura_pse_2v1_shift_slow.lib"
+built     = "build/moura_pse_eco2/views/moura_pse_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/moura_pse_2v1_shift_typ.lib"
+built     = "build/moura_pse_eco2/views/moura_pse_shift_typ.lib"
+
+[[rebuilt]]
+committed = "views/moura_pse_2v1_shift_fast.lib"
+built     = "build/moura_pse_eco2/views/moura_pse_shift_fast.lib"
