@@ -653,3 +653,86 @@ under ``views/`` with the prefix ``moura_pse_125``, and its sign-off
 configuration compares them with its build. The read-back check and its
 selftest (``make FLOW_RELEASE=125 views-selftest``, 20 damaged copies, each
 refused) pass on the grade's views.
+
+13. Release 2.1 (ECO 2)
+=======================
+
+Release 2.1 is release 2.0 with one functional change, built as a
+metal-only ECO on release 2.0's final database. Every cell, its place and
+orientation, the filler, the clock tree, the pins and the outline are
+release 2.0's, which sign-off's frozen check confirms (``base_layers``,
+``clock_tree``, ``pins``, ``pin_order``, ``outline``, ``ports``). The LEF
+abstract is byte for byte release 2.0's. The chip can therefore take
+release 2.1 in place of release 2.0 with new metal masks only. Its figures
+come from run E2 and its sign-off with ``--record`` (run record of ECO 2).
+
+13.1 Status rule
+----------------
+
+From release 2.1, ``range_error`` is also set when the first group of an
+output row lies on or past the strip's last column, which draws the whole
+row from that column (block specification, section 2.2; interface
+specification, section 3.5). A later group that reaches the right edge
+still sets nothing. Host software that treats ``range_error`` as a
+configuration fault sees it for such rows from release 2.1 on, and a
+configuration that starts rows past the strip on purpose now reports them.
+
+13.2 Changed masks
+------------------
+
+The masks that change against release 2.0 are those of the following list,
+from ``scripts/compare_masks.py`` on the two GDS streams. No base layer
+changes, and TopVia1 and TopMetal1 are unchanged.
+
+=============== ======== =========================================
+Layer           GDS      XOR area against release 2.0, um2
+=============== ======== =========================================
+Metal1          8/0      0.39
+Via1            19/0     2.38
+Metal2          10/0     282.65
+Via2            29/0     7.87
+Metal3          30/0     365.44
+Via3            49/0     0.87
+Metal4          50/0     228.84
+Via4            66/0     0.07
+Metal5          67/0     0.25
+=============== ======== =========================================
+
+13.3 Port timing and hold
+-------------------------
+
+The change touches no port path. ``scripts/report_path_classes.sh`` on
+release 2.1's final database gives the port slack of section 12.1 to within
+1 ps: the smallest is +0.555 ns at the output stream's input (``out_ready``)
+for setup, and +0.027 ns at the scan inputs for hold at the fast corner
+(release 2.0: +0.027 ns in the same report). Clock insertion and skew are
+those of section 12.2 to within 2 ps.
+
+13.4 Power at 125 MHz
+---------------------
+
+On the workload with ``clk`` at 8.0 ns, release 2.1 draws 28.91 mW at the
+typical corner, of which 6.07 mW is the clock network, as release 2.0 does
+(28.91 and 6.07 mW; the 23 gates add 5 uW). The static drop of the block's
+own grid is 0.110% (1.33 mV), as in release 2.0.
+
+13.5 Spare cells
+----------------
+
+The change uses 23 spare gates in clusters ``spare_019``, ``spare_020``,
+``spare_022`` and ``spare_023``, and one tie of ``spare_020`` lost its loads
+and has its output open. The remaining gates keep their ties. Every
+standard cell lies within 139.5 um of a cluster's centre, but for
+``nor2_1``, ``mux2_1`` and ``a21oi_1`` the nearest unused gate can now be
+up to 230 um away in the coordinate generator's area.
+
+13.6 Views
+----------
+
+``make views`` writes release 2.1's views into ``build/moura_pse_eco2/views``,
+the same set as release 2.0's. Its LEF and Liberty files are committed under
+``views/`` with the prefix ``moura_pse_2v1``. The LEF equals release 2.0's;
+the Liberty values differ from release 2.0's by at most 1.1 ps. The
+read-back check and its selftest
+(``make FLOW_RELEASE=125 views-selftest SELFTEST_BUILD=build/moura_pse_eco2``)
+pass on release 2.1's views.

@@ -60,6 +60,7 @@ set area [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / double($dbu)}] \
                [expr {([tcl::mathfunc::max {*}$ys] + $margin) / double($dbu)}]]
 
 gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -area $area -width 1400 $::env(PICTURE_OUTPUT)
+save_image -area $area -width 900 $::env(PICTURE_OUTPUT)
 exit

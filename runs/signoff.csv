@@ -136,3 +136,38 @@ moura_pse-eco1,synth_cells,49366
 moura_pse-eco1,throughput_margin,1.03392
 moura_pse-eco1,timed_endpoints,41333
 moura_pse-eco1,wire_length_um,2.40251e+06
+moura_pse-eco2,bench_magnify_excess_stalls,0
+moura_pse-eco2,bench_multistrip_cycles,5839
+moura_pse-eco2,bench_multistrip_first_strip_wait,1036
+moura_pse-eco2,bench_multistrip_groups,4672
+moura_pse-eco2,bench_multistrip_groups_per_cycle,0.8001
+moura_pse-eco2,bench_multistrip_other_excess_stalls,0
+moura_pse-eco2,bench_multistrip_strip_start_stalls,1030
+moura_pse-eco2,bench_multistrip_strips,4
+moura_pse-eco2,bench_stripes_cycles,2518
+moura_pse-eco2,bench_stripes_first_strip_wait,1036
+moura_pse-eco2,bench_stripes_groups,2448
+moura_pse-eco2,bench_stripes_groups_per_cycle,0.9722
+moura_pse-eco2,bench_stripes_other_excess_stalls,0
+moura_pse-eco2,bench_stripes_strip_start_stalls,0
+moura_pse-eco2,bench_stripes_strips,2
+moura_pse-eco2,bench_workload_crossings,47
+moura_pse-eco2,bench_workload_cycles,4127
+moura_pse-eco2,bench_workload_excess_stalls,0
+moura_pse-eco2,bench_workload_groups,4032
+moura_pse-eco2,cell_area_um2,794266
+moura_pse-eco2,core_area_um2,2.41468e+06
+moura_pse-eco2,die_area_um2,2.5046e+06
+moura_pse-eco2,excepted_endpoints,20912
+moura_pse-eco2,exceptions,12
+moura_pse-eco2,groups_per_cycle,0.976981
+moura_pse-eco2,groups_per_us,122.123
+moura_pse-eco2,hold_slack_ns,0.026255
+moura_pse-eco2,max_delays_ns,58
+moura_pse-eco2,period_ns,8
+moura_pse-eco2,power_mw,28.9139
+moura_pse-eco2,setup_slack_ns,0.240276
+moura_pse-eco2,synth_cells,35682
+moura_pse-eco2,throughput_margin,1.03392
+moura_pse-eco2,timed_endpoints,41792
+moura_pse-eco2,wire_length_um,2.37435e+06
