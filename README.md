@@ -208,7 +208,7 @@ changes for the chip (section 13).
 
 The following table gives the targets against release 2.0 (G2) and release
 2.1 (E2). Sign-off figures are those of `signoff run
-signoff/moura_pse_eco2.toml --record` on E2's build at commit 285883a
+signoff/moura_pse_eco2.toml --record` on E2's build at commit 28e5f3d
 (SIGNOFF PASS), the rest from the project's own scripts on E2's database.
 
 | Target | Requirement | Release 2.0 (G2) | Release 2.1 (E2) |
