@@ -771,6 +771,16 @@ Plusargs                     Content
                              update during a core reset
 ============================ =====================================================================
 
+From release 2.1, whose bench is a patched copy, ``+test=areas_edges`` runs
+``rightedge`` with ``range_error`` expected (its second strip lies wholly
+past the last column), ``rightinside`` with the flag clear (rows starting
+inside, later groups passing the edge and moving back) and ``rightcolumn``
+with the flag expected (every row starting on the last column), and
+``+test=reset_core`` adds a core reset while the stage before the step clamp
+holds such a row's first group, after which the flag must be clear. The
+bench states each case's flag and fails on a case folder written before the
+rule of section 2.2. Release 2.1's bench runs ``clk`` at 8.0 ns.
+
 Every run checks that ``src_ready``, ``mesh_ready`` and ``out_valid`` are low
 during a core reset and for two edges after it, and the reset runs use the
 minimum lengths. A separate four-state simulation checks that no control
@@ -815,6 +825,20 @@ Case                         Groups  Cycles  Groups a cycle  Throughput margin
 Each later strip of ``multistrip`` started two stall cycles after the last
 group of the strip before it, within the five of a crossing. These two cases
 measure and print only. They do not fail on a throughput miss.
+
+With ``clk`` at 8.0 ns, the period of the 125 MHz grade, the third strip of
+``multistrip`` starts 1,035 cycles after the strip before it, as long as a
+first strip fills, and the case gives 0.800 groups a cycle over 5,839 cycles.
+Releases 2.0 and 2.1 give the same figures at 8.0 ns (release 2.1's
+sign-off runs its bench at 8.0 ns). A sweep of the period with release
+2.1's bench found the late start at 8.0, 8.1 and 8.2 ns (1,035, 980 and 927
+cycles), 0.828 groups a cycle at 8.3 ns with every strip starting on time,
+and 0.972 at 7.0, 7.5, 8.4 and 8.51 ns. A miss that comes and goes with the
+period points to the phase between the strips and the bench host, which
+reads ``pending`` once per 172-bit frame (8.6 us at 20 MHz) before it sends
+the next record, rather than to a rate limit of the block. It was not
+traced further. The ``workload`` and ``stripes`` figures are the same at
+every period tried.
 
 7.4 Proofs
 ----------

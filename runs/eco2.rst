@@ -2,9 +2,9 @@
 .. eco2.rst  ECO 2, the right-edge range error, and release 2.1
 .. ============================================================================
 
-=========================================================
+===========================================================
 Run record: ECO 2, the right-edge range error (release 2.1)
-=========================================================
+===========================================================
 
 Release 2.1 is release 2.0's layout with one functional change, made from
 its spare cells with metal and via layers only. Every cell, its place and
@@ -90,18 +90,18 @@ enable at (1022, 512) and ``range_error_set_reg`` at (860, 331). The
 clusters and their roles are set in ``flow/eco2.mk`` and the gates in the
 plan of ``flow/eco2_range_edge.py``:
 
-=========== ============ ===================================================== =================
-Role        Cluster      Logic                                                 Gates
-=========== ============ ===================================================== =================
-West        ``spare_020`` bits 0 and 5 (``p_x_edge[17]``, ``[22]``), their    7
-            (864, 619)   ``nor2``, and ``nand2`` with ``p_x_edge[14:16]``
-East        ``spare_023`` bits 1 and 2 (``p_x_edge[18]``, ``[19]``), their    6
-            (993, 622)   ``nor2``, and ``nand2`` with the retire gate's enable
-South       ``spare_022`` bits 3 and 4 (``p_x_edge[20]``, ``[21]``) and their 5
-            (995, 375)   ``nor2``
-Final       ``spare_019`` two ``nor2``, an ``inv``, ``a21oi`` taking release  5
-            (862, 378)   2.0's D function on B1, ``inv`` to the D input
-=========== ============ ===================================================== =================
+=========== ============== ====================================================== =====
+Role        Cluster        Logic                                                  Gates
+=========== ============== ====================================================== =====
+West        ``spare_020``  bits 0 and 5 (``p_x_edge[17]``, ``[22]``), their        7
+            (864, 619)     ``nor2``, and ``nand2`` with ``p_x_edge[14:16]``
+East        ``spare_023``  bits 1 and 2 (``p_x_edge[18]``, ``[19]``), their        6
+            (993, 622)     ``nor2``, and ``nand2`` with the retire gate's enable
+South       ``spare_022``  bits 3 and 4 (``p_x_edge[20]``, ``[21]``) and their     5
+            (995, 375)     ``nor2``
+Final       ``spare_019``  two ``nor2``, an ``inv``, ``a21oi`` with release 2.0's  5
+            (862, 378)     D function on B1, ``inv`` to the D input
+=========== ============== ====================================================== =====
 
 The longest new net, from the east cluster's ``nand2_1`` to the final
 cluster, has a half-perimeter of 372 um. The ECO's own report is
@@ -198,7 +198,37 @@ and the tapped nets of release 2.0 in red.
 6. Timing before and after
 ==========================
 
-TIMING_TABLE
+Sign-off's figures on release 2.0 (G2, its ``--record`` run) and on
+release 2.1 (E2, ``signoff run signoff/moura_pse_eco2.toml --record`` at
+commit 28e5f3d, SIGNOFF PASS, 31 checks) are given in the following table.
+Setup is the worst at the slow corner and hold the worst at the fast corner
+of each mode.
+
+=================================== ============== ==============
+Figure                              Release 2.0    Release 2.1
+=================================== ============== ==============
+Setup, func, slow                   +0.240 ns      +0.240 ns
+Setup, shift, slow                  +25.955 ns     +25.955 ns
+Hold, func, fast                    +0.026 ns      +0.026 ns
+Hold, shift, fast                   +0.026 ns      +0.026 ns
+Hold, func, slow                    +0.149 ns      +0.149 ns
+Clock skew, slow                    0.499 ns       0.498 ns
+Port registers against mean arrival 0.274 ns       0.274 ns
+Workload power, 8.0 ns              28.909 mW      28.914 mW
+Clock network power                 6.071 mW       6.073 mW
+Static IR drop                      0.110%         0.110%
+Routed wire                         2,371,207 um   2,374,348 um
+Cell area                           794,266 um2    794,266 um2
+=================================== ============== ==============
+
+Release 2.0's 26 ps of hold on a scan input path (``scan_in`` to a scan
+data pin at the fast corner), the margin that rerouting could break first,
+is 26.1 ps before and 26.3 ps after: the path's nets were not rerouted. The
+bank write address register that release 2.0 loads with 297.9 fF against
+300 fF (``u_line_buffer.u_bank_even_hi.write_address[2]_reg/Q``) carries
+297.9 fF in both, since its net did not change. Sign-off's electrical check
+passes with it as the worst pin. The window-advance loop keeps +0.745 ns.
+
 
 7. Masks
 ========
@@ -267,4 +297,34 @@ its damaged input.
 9. Open and not checked
 =======================
 
-OPEN_ITEMS
+- The ECO changes nine metal and via masks, Metal4 to Metal5 among them.
+  The tapped nets are rerouted whole, and two of them had Metal4 wiring, so
+  keeping Metal4 and above would need their wiring held and the new branches
+  routed below Metal4 (signoff's notes describe holding wires as special
+  nets in a scratch session). Not tried.
+- The prediction rests on placement estimates, which read 0.26 to 0.48 ns
+  pessimistic on the new path; the extracted figures are the measured ones.
+- The term's logic differs in form from the synthesized netlist, which
+  folds it into the existing range terms. Equivalence proves the layout
+  against that netlist (six items, with 71 of 22,336 points left to random
+  cycles as in release 2.0, all in the lanes' sums), and the RTL check
+  against release 2.1's sources.
+- The review asked that the new case keep the flag clear "in both
+  selections". The ``rightinside`` case checks it in both of its strips, and
+  the bench states the flag of each of the three right-edge cases and fails
+  on a case folder written before the new rule.
+- The bench of release 2.1 runs at 8.0 ns, release 2.0's at 8.51 ns. At
+  8.0 ns the third strip of ``multistrip`` starts 1,035 cycles late (1,030
+  cycles over the allowance, 0.800 groups a cycle over the run against 0.972
+  at 8.51 ns). Release 2.0's frozen RTL and bench give the same figures at
+  ``+period_ns=8.0``, so the change does not cause it, and no goal reads
+  these figures. A sweep of the period found it at 8.0 to 8.3 ns and not at
+  7.0, 7.5, 8.4 or 8.51 ns (specification, section 7.3), which points to the
+  phase of the bench host's once-a-frame status reads, not to a rate limit;
+  it was not traced further.
+- ``make eco2-qualifier-selftest`` relies on the queue depth and pipeline
+  stages of the coordinate generator to hold a last-column row in the stage
+  before the step clamp at the reset; it runs outside CI and sign-off.
+- The spare report does not check that a used gate is its net's only
+  driver, and it refuses a shared tie as the driver of a used input.
+

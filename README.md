@@ -234,25 +234,31 @@ signoff/moura_pse_eco2.toml --record` on E2's build at commit 28e5f3d
 
 `make views` writes the views of release 1.0 from the final database into
 `build/moura_pse/views`, those of release 1.1 from the ECO's database into
-`build/moura_pse_eco1/views`, and those of release 1.2 into
-`build/moura_pse_1v2/views`. It reads each set back, failing on a missing
+`build/moura_pse_eco1/views`, those of releases 1.2, 2.0 and 2.1 into
+`build/moura_pse_1v2/views`, `build/moura_pse_125/views` and
+`build/moura_pse_eco2/views`. It reads each set back, failing on a missing
 port, a pin off its edge or layer, a supply pin off the TopMetal1 straps, any
 shape on TopMetal2, a layout stream cut short, a corner mix-up, a shift model
 without its scan arcs or a constraint name that matches nothing.
 `make views-selftest` shows it failing on sixteen damaged copies of release
 1.0's views, with `SELFTEST_BUILD=build/moura_pse_eco1` on twenty of release
 1.1's, and as `make FLOW_RELEASE=1v2 views-selftest` on twenty of release
-1.2's (all twenty failed as expected on R2's views). The integrator receives
+1.2's (all twenty failed as expected on R2's views), and with
+`FLOW_RELEASE=125 SELFTEST_BUILD=build/moura_pse_eco2` on twenty of release
+2.1's (all twenty failed as expected on E2's views). The integrator receives
 the GDS, the LEF abstract, Liberty at the slow, typical and fast corners (for
-releases 1.1 and 1.2, of both the `func` and `shift` modes), the final
+releases 1.1 to 2.1, of both the `func` and `shift` modes), the final
 netlist with and without supply pins, SPEF at the three corners and the
 `func` and `shift` constraints. The LEF and the Liberty files are also
 committed under `views/`, release 1.0's from run S6's build, release 1.1's
-with the prefix `moura_pse_1v1` and release 1.2's with the prefix
-`moura_pse_1v2` from R2's build, and sign-off compares them with every build.
+with the prefix `moura_pse_1v1`, release 1.2's with the prefix
+`moura_pse_1v2` from R2's build, release 2.0's with `moura_pse_125` from
+G2's and release 2.1's with `moura_pse_2v1` from E2's (its LEF equals
+release 2.0's), and sign-off compares them with every build.
 The integration notes (`doc/integration.rst`) give the pins, the supply
 straps, the port budgets, the clocks and resets, the scan chains, what
-release 1.2 changes (section 11) and what is not covered.
+releases 1.2, 2.0 and 2.1 change (sections 11 to 13) and what is not
+covered.
 
 ## Status
 
@@ -280,6 +286,13 @@ netlist, is released as release 2.0, and its own scripts, the path class
 report among them, pass on its database; `make FLOW_RELEASE=1v2 window-registers-selftest` shows the
 window-loop and path class reports refusing a database whose window gate
 clone is renamed out of the pattern that finds its registers.
+ECO 2 adds the right-edge range error to the grade as a metal-only change
+on its layout, signed off as release 2.1 in a configuration of its own;
+its own scripts (the mask list, the spare report with the used gates and
+the timing of the changed nets among them) pass on its database, and
+`make FLOW_RELEASE=125 masks-selftest`, `make FLOW_RELEASE=125
+spares-used-selftest` and `make eco2-qualifier-selftest` show the new
+checks failing on damaged inputs.
 
 Open, and stated where it matters:
 
@@ -320,8 +333,19 @@ Open, and stated where it matters:
   1's script, its repeater removal and clustering (`flow/scan_enable_tree.py`
   against `flow/eco1_scan_enable.py`, as the duplicates tool lists them),
   because ECO 1's script stays as it is for release 1.1 to rebuild exactly.
-- The spare cells have been placed and checked for reach, and no change has
-  been made with them yet.
+- ECO 2 changes nine metal and via masks (Metal1 to Metal5, Via1 to Via4).
+  It reroutes the tapped nets whole, and two had Metal4 wiring, so keeping
+  Metal4 and above would need their wiring held; not tried
+  (`runs/eco2.rst`, section 9). After it, the nearest unused `nor2_1`,
+  `mux2_1` or `a21oi_1` can be 230 um from a cell of the coordinate
+  generator.
+- Release 2.1's bench runs at 8.0 ns. There the third strip of the
+  `multistrip` case starts 1,035 cycles late, as it does on release 2.0 at
+  8.0 ns; release 2.0's sign-off ran its bench at 8.51 ns and did not show
+  it. A sweep of the period finds it at 8.0 to 8.3 ns and not at 7.0, 7.5,
+  8.4 or 8.51 ns, which points to the phase of the bench host's status
+  reads; no goal reads these figures, and it was not traced further
+  (specification, section 7.3).
 - The 125 MHz grade keeps +0.026 ns of hold at the fast corner (a scan
   input to a staging register's scan data pin), and one bank address net
   loads its register with 297.9 fF against the limit of 300 fF at the slow
@@ -438,12 +462,15 @@ and the GDS, `make eco1` ECO 1 on release 1.0's final database,
 `make release-1v2` release 1.2 with its views and picture in
 `build/moura_pse_1v2` (the flow's targets build it with `FLOW_RELEASE=1v2`),
 `make release-125` the 125 MHz grade in `build/moura_pse_125`
-(`FLOW_RELEASE=125`), `make views` the hand-off views of all four, and
-`make signoff` rebuilds everything, both ECOs included, and runs the whole
-sign-off of release 1.0, ECO 1, release 1.2 and the grade, each with the
-project's own scripts. Release 1.2 and then the grade are built beside
-release 1.0 at 6 threads; the grade is signed off once it and release 1.2's
-database exist, and release 1.2 beside ECO 1.
+(`FLOW_RELEASE=125`), `make eco2` release 2.1 from the grade's final database
+(`make eco2-source` alone writes its patched sources and cases,
+`make eco2-model` runs the copy's model tests), `make views` the hand-off
+views of all five, and `make signoff` rebuilds everything, the ECOs
+included, and runs the whole sign-off of release 1.0, ECO 1, release 1.2,
+the grade and release 2.1, each with the project's own scripts. Release
+1.2 and then the grade are built beside release 1.0 at 6 threads; the grade
+is signed off once it exists, beside ECO 2, which is then built and signed
+off, and release 1.2 beside ECO 1.
 `scripts/report_path_classes.sh DATABASE FUNC_SDC` times a final database by
 path class and port interface. `make proofs` runs the formal proof of section 7.4 of the
 specification, and `make area-report` and `make pin-report` read the final
@@ -468,5 +495,6 @@ IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform files in
 | `constraints/` | SDC by mode |
 | `flow/`, `Makefile` | Flow stages and settings |
 | `views/` | Committed LEF and Liberty views |
-| `signoff/` | Sign-off configurations of releases 1.0, 1.1 (ECO 1), 1.2 and the 125 MHz grade, and locked limits |
+| `eco/` | Release 2.1's RTL and bench patches, and its fault patch |
+| `signoff/` | Sign-off configurations of releases 1.0, 1.1 (ECO 1), 1.2, 2.0 (the 125 MHz grade) and 2.1 (ECO 2), and locked limits |
 | `runs/` | Run table, run records, layout picture, report excerpts |
