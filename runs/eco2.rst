@@ -32,6 +32,25 @@ model and case changes are ``eco/eco2_rtl.patch`` and
 ``build/moura_pse_eco2/source``, which ``design_eco2.json`` names, and the
 frozen sources are not touched.
 
+Release 2.1's cases flag ``rightedge`` (its second strip lies wholly past
+the last column), keep the old check in a new case ``rightinside`` (rows
+starting inside, later groups past the edge and back, flag clear), and add
+``rightcolumn`` (every row starting on the last column), all in the
+``areas_edges`` run. The ``reset_core`` run resets the core while the stage
+before the step clamp holds such a row's first group, and checks that the
+flag is clear afterwards. ``make eco2-qualifier-selftest`` applies
+``eco/faults/eco2_no_load_qualifier.patch`` to a second copy and shows that
+run failing there (``status 00001100 after the core reset``) and passing on
+the copy itself. On release 2.1's sources sign-off's coverage reached
+99.803% of lines and 99.263% of branches, and the mutants 30 of 30 and 19
+of 20 in control logic, the survivor being the window's ``head_ready`` of
+earlier releases. No mutant of the drawn set landed on the new term, so ten
+were planted on it by hand in a scratch copy (term removed, row-first
+inverted, each bit of the ``3'b111`` constant, a ``p_beats_m1`` bit flipped
+or cleared, ``p_x_edge[14]`` inverted, the term stuck at 0, the term equal
+to row-first alone, and the missing qualifier), and each failed
+``areas_edges`` or ``reset_core``.
+
 2. What synthesis added
 =======================
 
@@ -306,9 +325,9 @@ its damaged input.
   pessimistic on the new path; the extracted figures are the measured ones.
 - The term's logic differs in form from the synthesized netlist, which
   folds it into the existing range terms. Equivalence proves the layout
-  against that netlist (six items, with 71 of 22,336 points left to random
-  cycles as in release 2.0, all in the lanes' sums), and the RTL check
-  against release 2.1's sources.
+  against that netlist with no point left open. The RTL check against
+  release 2.1's sources leaves 71 of 22,336 points, all in the lanes' sums,
+  to 20,000 random cycles, as it does on release 2.0.
 - The review asked that the new case keep the flag clear "in both
   selections". The ``rightinside`` case checks it in both of its strips, and
   the bench states the flag of each of the three right-edge cases and fails

@@ -451,6 +451,21 @@ release 1.2 and the 125 MHz grade` in 134 minutes: all four SIGNOFF PASS (31,
 32, 32 and 32 checks), every own script passing, and final databases byte
 for byte S6's, C1's, R2's and G2's (`runs/signoff_s10.rst`).
 
+## Release 2.1
+
+Release 2.1 is the 125 MHz grade with ECO 2: commit 0f23405 with the layout
+of run E2. `signoff run signoff/moura_pse_eco2.toml --release` on E2's build
+at that commit ended SIGNOFF PASS with nothing pending, 32 checks passed
+(`runs/release_2_1.rst`); the kit's extra DRC rules, left out of a release
+of this size, passed on the same layout in E2's sign-off. It is release
+2.0's layout with new metal and via masks only (Metal1 to Metal5, Via1 to
+Via4), keeps release 2.0's cells, filler, clock tree, pins and outline, and
+its LEF is release 2.0's. It meets 8.0 ns with +0.240 ns of setup and
++0.026 ns of hold and draws 28.91 mW on the workload, as release 2.0 does.
+Its views are those of `build/moura_pse_eco2/views`, with the committed LEF
+and Liberty files under `views/` named `moura_pse_2v1*`, and the integration
+notes give what changes against release 2.0 (section 13). S11_TEXT
+
 ## Use
 
 The test command is `make ci`. It runs the model tests, the sign-off
