@@ -736,3 +736,17 @@ the Liberty values differ from release 2.0's by at most 1.1 ps. The
 read-back check and its selftest
 (``make FLOW_RELEASE=125 views-selftest SELFTEST_BUILD=build/moura_pse_eco2``)
 pass on release 2.1's views.
+
+13.7 Short strips back to back
+------------------------------
+
+This holds for releases 2.0 and 2.1 alike. The core takes the next strip's
+record only when the strip before it has started, so a host has one strip's
+time to deliver the record after that. A host that reads ``pending`` once
+per frame (8.6 us for one engine at 20 MHz) can lose up to a frame. With
+``clk`` at 8.0 ns the bench's host delivered the third record of its
+``multistrip`` case as the 5.4 us strip before it ended, and that strip
+waited 1,035 cycles for a fill (specification, section 7.3). Strips that
+last less than about two frames should be fed by a host that polls the
+status more often, or sends each record as soon as ``pending`` falls.
+

@@ -833,12 +833,23 @@ Releases 2.0 and 2.1 give the same figures at 8.0 ns (release 2.1's
 sign-off runs its bench at 8.0 ns). A sweep of the period with release
 2.1's bench found the late start at 8.0, 8.1 and 8.2 ns (1,035, 980 and 927
 cycles), 0.828 groups a cycle at 8.3 ns with every strip starting on time,
-and 0.972 at 7.0, 7.5, 8.4 and 8.51 ns. A miss that comes and goes with the
-period points to the phase between the strips and the bench host, which
-reads ``pending`` once per 172-bit frame (8.6 us at 20 MHz) before it sends
-the next record, rather than to a rate limit of the block. It was not
-traced further. The ``workload`` and ``stripes`` figures are the same at
-every period tried.
+and 0.972 at 7.0, 7.5, 8.4 and 8.51 ns.
+
+A trace of the ring traffic gives the cause. The core takes a record into
+its held copy only when the held record before it has been adopted, at that
+strip's start, and the bench's host reads ``pending`` once per frame
+(8.6 us at 20 MHz) before it sends the next record. At 8.0 ns the host read
+``pending`` high at 91.2 us, 3.5 us before strip 2 started (94.7 us), so its
+next read ended at 99.9 us and record 3 arrived at 100.0 us, when strip 2,
+which lasts about 5.4 us, was ending. Strip 3 then waited for its record and
+a whole fill (first beat at 108.3 us). At 8.51 ns the same read fell 5.4 us
+before strip 2 started, and record 3 arrived 2.3 us before strip 2 ended, in
+time. The block's rate is not the limit. A strip shorter than one frame
+plus the host's reaction can leave the strip after it waiting for a fill,
+depending on where the host's reads fall, so a host that must keep short
+strips back to back has to read the status more often than once per frame
+or shorten the frame. The ``workload`` and ``stripes`` figures are the
+same at every period tried.
 
 7.4 Proofs
 ----------

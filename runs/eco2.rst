@@ -338,9 +338,12 @@ its damaged input.
   at 8.51 ns). Release 2.0's frozen RTL and bench give the same figures at
   ``+period_ns=8.0``, so the change does not cause it, and no goal reads
   these figures. A sweep of the period found it at 8.0 to 8.3 ns and not at
-  7.0, 7.5, 8.4 or 8.51 ns (specification, section 7.3), which points to the
-  phase of the bench host's once-a-frame status reads, not to a rate limit;
-  it was not traced further.
+  7.0, 7.5, 8.4 or 8.51 ns, and a trace of the ring traffic shows the
+  bench's host, which reads ``pending`` once per frame (8.6 us), sending
+  the third strip's record as the 5.4 us strip before it ends, so that the
+  strip waits for a fill (specification, section 7.3). The block's rate is
+  not the limit; a host with short strips back to back must read the status
+  more often.
 - ``make eco2-qualifier-selftest`` relies on the queue depth and pipeline
   stages of the coordinate generator to hold a last-column row in the stage
   before the step clamp at the reset; it runs outside CI and sign-off.

@@ -343,9 +343,11 @@ Open, and stated where it matters:
   `multistrip` case starts 1,035 cycles late, as it does on release 2.0 at
   8.0 ns; release 2.0's sign-off ran its bench at 8.51 ns and did not show
   it. A sweep of the period finds it at 8.0 to 8.3 ns and not at 7.0, 7.5,
-  8.4 or 8.51 ns, which points to the phase of the bench host's status
-  reads; no goal reads these figures, and it was not traced further
-  (specification, section 7.3).
+  8.4 or 8.51 ns. A trace shows the bench's host, which reads `pending` once
+  per 8.6 us frame, sending the third strip's record as the 5.4 us strip
+  before it ends, so the strip waits for a whole fill; the block's rate is
+  not the limit, and no goal reads these figures (specification, section
+  7.3).
 - The 125 MHz grade keeps +0.026 ns of hold at the fast corner (a scan
   input to a staging register's scan data pin), and one bank address net
   loads its register with 297.9 fF against the limit of 300 fF at the slow
