@@ -746,7 +746,8 @@ time to deliver the record after that. A host that reads ``pending`` once
 per frame (8.6 us for one engine at 20 MHz) can lose up to a frame. With
 ``clk`` at 8.0 ns the bench's host delivered the third record of its
 ``multistrip`` case as the 5.4 us strip before it ended, and that strip
-waited 1,035 cycles for a fill (specification, section 7.3). Strips that
-last less than about two frames should be fed by a host that polls the
-status more often, or sends each record as soon as ``pending`` falls.
+waited 1,035 cycles for a fill (specification, section 7.3). Whether a
+strip shorter than a frame is fed in time depends on where the host's reads
+fall, so a host that sends such strips back to back should read the status
+more often than once per frame. No shorter bound was derived.
 
