@@ -520,7 +520,7 @@ $(ECO2_STAMPS)/eco2_picture: $(ECO2_STAMPS)/eco2_final FORCE
 
 $(ECO2_REPORTS)/eco2.png: $(ECO2_STAMPS)/eco2_picture $(ECO2_BUILD)/final.odb
 	@$(call run_eco2,PICTURE_INPUT=$(ECO2_BUILD)/final.odb PICTURE_USED=$(ECO2_REPORTS)/eco2_used_spares.txt \
-	  PICTURE_OUTPUT=$@ openroad -gui -no_init -threads $(NUM_THREADS) flow/eco2_picture.tcl,eco2_picture)
+	  PICTURE_OUTPUT=$@ timeout 900 openroad -gui -no_init -threads $(NUM_THREADS) flow/eco2_picture.tcl,eco2_picture)
 	@grep -E "^picture:" $(ECO2_LOGS)/eco2_picture.log
 
 eco2-build: $(ECO2_BUILD)/final.gds $(ECO2_REPORTS)/eco2.png
@@ -708,8 +708,10 @@ SIGNOFF_125_LOG  := build/signoff_125.log
 # Release 1.2 and the 125 MHz grade are built one after the other beside
 # release 1.0 from the start (6 threads beside release 1.0's 8). Once the
 # grade's database, the frozen start of both, exists, the grade is signed
-# off beside ECO 2, which is then built and signed off in turn. Release 1.2
-# is signed off beside ECO 1 once ECO 1's database, its frozen start, exists.
+# off while ECO 2 is built, and ECO 2 is signed off after the grade. Release
+# 1.2 is signed off beside ECO 1 once ECO 1's database, its frozen start,
+# exists. No more than three sign-offs run at once: a fourth beside them
+# ran the 48 GB machine out of memory (run S11).
 STATUS_FILES := build/release_1v2.status build/release_125.status build/signoff_125.status \
                 build/release_eco2.status build/signoff_eco2.status
 
@@ -721,10 +723,11 @@ signoff:
 	@failed=""; \
 	{ $(MAKE_1V2) release-1v2 > build/release_1v2.log 2>&1; echo $$? > build/release_1v2.status; \
 	  $(MAKE_125) release-125 > build/release_125.log 2>&1; echo $$? > build/release_125.status; \
-	  { $(MAKE_125) signoff-checks-125 > $(SIGNOFF_125_LOG) 2>&1; echo $$? > build/signoff_125.status; } & grade=$$!; \
-	  $(MAKE) --no-print-directory views-eco2 > build/release_eco2.log 2>&1; echo $$? > build/release_eco2.status; \
-	  $(MAKE_125) signoff-checks-eco2 > $(ECO2_SIGNOFF_LOG) 2>&1; echo $$? > build/signoff_eco2.status; \
-	  wait $$grade; } & chain=$$!; \
+	  { $(MAKE) --no-print-directory views-eco2 > build/release_eco2.log 2>&1; echo $$? > build/release_eco2.status; } & \
+	    eco2_build=$$!; \
+	  $(MAKE_125) signoff-checks-125 > $(SIGNOFF_125_LOG) 2>&1; echo $$? > build/signoff_125.status; \
+	  wait $$eco2_build; \
+	  $(MAKE_125) signoff-checks-eco2 > $(ECO2_SIGNOFF_LOG) 2>&1; echo $$? > build/signoff_eco2.status; } & chain=$$!; \
 	$(MAKE) --no-print-directory eco || failed="$$failed release-1.0-build"; \
 	$(MAKE) --no-print-directory signoff-checks || failed="$$failed release-1.0"; \
 	$(MAKE) --no-print-directory eco1 views-eco1 || failed="$$failed eco1-build"; \
@@ -824,7 +827,7 @@ signoff-checks-125:
 # report. Its four-state check runs on its final netlist.
 ECO2_SIGNOFF_OUT := build/signoff/$(DESIGN_NAME)-eco2
 ECO2_SIGNOFF_LOG := build/signoff_eco2.log
-eco2_timing       = ECO2_TIMING_LIBS="$(LIB_$(1))" ECO2_TIMING_INPUT=$(ECO2_BUILD)/final.odb \
+eco2_timing       = env ECO2_TIMING_LIBS="$(LIB_$(1))" ECO2_TIMING_INPUT=$(ECO2_BUILD)/final.odb \
                     ECO2_TIMING_SPEF=$(ECO2_BUILD)/final_$(2).spef ECO2_TIMING_SDC=$(SDC_FLOW) ECO2_TIMING_CORNER=$(2) \
                     $(OPENROAD) flow/eco2_timing.tcl
 
