@@ -466,7 +466,13 @@ its LEF is release 2.0's. It meets 8.0 ns with +0.240 ns of setup and
 +0.026 ns of hold and draws 28.91 mW on the workload, as release 2.0 does.
 Its views are those of `build/moura_pse_eco2/views`, with the committed LEF
 and Liberty files under `views/` named `moura_pse_2v1*`, and the integration
-notes give what changes against release 2.0 (section 13). S11_TEXT
+notes give what changes against release 2.0 (section 13). Run S11, `make
+signoff` from a clean checkout of commit 0f23405, rebuilt the final
+databases of all five releases byte for byte (S6's, C1's, R2's, G2's and
+E2's) and passed release 1.0, but release 2.1's sign-off was killed when
+four sign-offs at once ran the machine out of memory, and its two ECO
+timing checks failed on their invocation (`runs/signoff_s11.rst`). Commit
+3c83719 fixes both in the Makefile alone. S12_TEXT
 
 ## Use
 
