@@ -80,6 +80,10 @@ E2    43d4407    6       2.1, ECO 2   +0.240   0.000     +0.051  0         0    
       and                on 2.0,
       285883a            GDS, signed
                          off
+S11   0f23405    6       1.0 signed   +0.094   0.000     +0.047  0         0         35,667   600,889   3,292.80 x 733.32
+                         off; 2.1's
+                         sign-off
+                         killed
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -134,7 +138,9 @@ gates wired and 51 nets routed, no cell added, moved or resized. Its cells
 and area are those of release 2.1's synthesized netlist, which the layout
 does not use for placement; the layout's cells are G2's. Its slack is the
 final stage's. Its sign-off with ``--record`` wrote the first record of
-release 2.1's configuration (eco2.rst).
+release 2.1's configuration (eco2.rst). S11 was ``make signoff`` of the
+five releases from a clean checkout of commit 0f23405; it was stopped after
+release 2.1's sign-off ran out of memory (signoff_s11.rst).
 S7 was ``make signoff`` of both releases from a clean checkout. Release 1.0
 passed with S6's figures, and ECO 1 failed because its sub-make rebuilt
 release 1.0's final database without the ECO stage's sizing
