@@ -137,6 +137,11 @@ that the estimate shows between release 2.0 and the connected database. The
 measured figure is ``flow/eco2_timing.tcl`` on release 2.1's final database
 with its extracted parasitics (run E2).
 
+A first trial of the same plan (E1, on the working tree of commit 43d4407
+without the written connected database) had routed before the prediction
+was written, so the prediction is not blind to it. E2 gave the same route
+and figures.
+
 ============================================ ========== ========== ========== ==========
 Path through                                 2.0        Change     Predicted  Measured
                                              extracted  estimated             (E2)
@@ -199,6 +204,13 @@ extracts; its filler step placed no cell. The script's report
     route violations 0
     other nets rerouted: 0 of 44592
     cells 136262, places and orientations as in the start database
+
+E1's database went through a first partial sign-off (logic, timing,
+layout and deck checks). Every check passed but power and IR, which did not
+run: the power workload named the bench run with a ``+cases=`` plusarg that
+held a path, and sign-off took it as neither a run nor plusargs. The bench
+copy now reads the copy's cases by default, the runs carry no such
+plusarg, and E2's sign-off ran them.
 
 The detailed route began with 70 violations around the new pins and cleared
 them in four passes (1 min 31 s). The count of other nets compares each
