@@ -137,7 +137,9 @@ sign-off with ``--record`` wrote the record of the grade's configuration
 (speed_125.rst). S10 is ``make signoff`` of the three releases and the
 grade from a clean checkout of commit 0a29d32 (signoff_s10.rst), whose
 lines give 1.0, ECO 1, 1.2 and the grade in that order.
-E1 was the first trial of ECO 2 on the working tree, whose partial sign-off could not run power and IR (eco2.rst, section 5). E2 is ECO 2 on G2's final database (``make eco2`` at 6 threads): 23 spare
+E1 was the first trial of ECO 2 on the working tree, whose partial sign-off
+could not run power and IR (eco2.rst, section 5). E2 is ECO 2 on G2's final
+database (``make eco2`` at 6 threads): 23 spare
 gates wired and 51 nets routed, no cell added, moved or resized. Its cells
 and area are those of release 2.1's synthesized netlist, which the layout
 does not use for placement; the layout's cells are G2's. Its slack is the
