@@ -472,7 +472,8 @@ databases of all five releases byte for byte (S6's, C1's, R2's, G2's and
 E2's) and passed release 1.0, but release 2.1's sign-off was killed when
 four sign-offs at once ran the machine out of memory, and its two ECO
 timing checks failed on their invocation (`runs/signoff_s11.rst`). Commit
-3c83719 fixes both in the Makefile alone. S12_TEXT
+3c83719 fixes both in the Makefile alone. Run S12, `make signoff` from a
+clean checkout of commit 3c83719, was still running when this was written.
 
 ## Use
 
