@@ -88,6 +88,11 @@ S11   0f23405    6       1.0 signed   +0.094   0.000     +0.047  0         0    
                          off; 2.1's
                          sign-off
                          killed
+S12   3c83719    6       1.0, ECO 1,  +0.094   0.000     +0.047  0         0         35,667   600,889   3,292.80 x 733.32
+                         1.2, 125     +0.077   0.000     +0.046  n/a       0
+                         MHz and 2.1  +0.231   0.000     +0.051  0         0
+                         signed off   +0.240   0.000     +0.050  0         0
+                                      +0.240   0.000     +0.051  0         0
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -146,7 +151,10 @@ does not use for placement; the layout's cells are G2's. Its slack is the
 final stage's. Its sign-off with ``--record`` wrote the first record of
 release 2.1's configuration (eco2.rst). S11 was ``make signoff`` of the
 five releases from a clean checkout of commit 0f23405; it was stopped after
-release 2.1's sign-off ran out of memory (signoff_s11.rst).
+release 2.1's sign-off ran out of memory (signoff_s11.rst). S12 is ``make
+signoff`` of the five releases from a clean checkout of commit 3c83719
+(signoff_s12.rst), whose lines give 1.0, ECO 1, 1.2, the grade and 2.1 in
+that order.
 S7 was ``make signoff`` of both releases from a clean checkout. Release 1.0
 passed with S6's figures, and ECO 1 failed because its sub-make rebuilt
 release 1.0's final database without the ECO stage's sizing

@@ -473,7 +473,11 @@ E2's) and passed release 1.0, but release 2.1's sign-off was killed when
 four sign-offs at once ran the machine out of memory, and its two ECO
 timing checks failed on their invocation (`runs/signoff_s11.rst`). Commit
 3c83719 fixes both in the Makefile alone. Run S12, `make signoff` from a
-clean checkout of commit 3c83719, was still running when this was written.
+clean checkout of commit 3c83719, then ended `make signoff: PASS for release
+1.0, ECO 1, release 1.2, the 125 MHz grade and release 2.1` in 154 minutes:
+all five SIGNOFF PASS (31, 32, 32, 32 and 32 checks), every own script
+passing, and final databases byte for byte S6's, C1's, R2's, G2's and E2's
+(`runs/signoff_s12.rst`).
 
 ## Use
 
