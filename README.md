@@ -38,7 +38,7 @@ requirements against the figure of S6 (`runs/signoff_s6.rst`).
 | Bit-exact against the reference model | every beat | twelve bench runs pass on RTL and both netlists | S6 |
 | Outline | 4.5:1 from 52% utilization, fixed at RTL freeze | 3,292.80 x 733.32 um core (4.49:1), 2,504,598 um2 die | S6 |
 | Cells | estimate 31,000 | 35,667 logic cells at `LANES = 6` | S6 |
-| Static 0.110% (1.33 mV) drop | 3% per rail | 0.071%, straps fed as ideal supplies | S6 |
+| Static IR drop | 3% per rail | 0.071%, straps fed as ideal supplies | S6 |
 | DRC, LVS, antennas, routing | clean, no waiver | clean | S6 |
 | Slew, capacitance, fanout | within limits | met; register clock pin slew 146 ps at typical | S6 |
 | Power on the workload | reported | 35.3 mW, of which clock 13.3 mW | S6 |
@@ -126,11 +126,11 @@ its figures are given in the following table.
 | Scan enable hold at the SE pins, fast | met | +0.418 ns | +0.464 ns |
 | Window-advance loop, slow | reported against 1.0's +0.153 ns | +0.130 ns | +0.629 ns |
 | Spare cells, reach | every cell within 150 um | none | 75 clusters, 138.7 um |
-| Static 0.110% (1.33 mV) drop | 3% per rail | 0.071% | 0.076% (0.91 mV) |
+| Static IR drop | 3% per rail | 0.071% | 0.076% (0.91 mV) |
 | Die, pins, outline | release 1.1's | - | unchanged (frozen check) |
 | DRC, LVS, antennas | clean | clean | clean |
 
-The power, timing, 0.110% (1.33 mV), port and DRC figures are sign-off's on R2's build
+The power, timing, IR, port and DRC figures are sign-off's on R2's build
 (run with `--record`, SIGNOFF PASS, 31 checks, the first record of release
 1.2's configuration). The scan enable, spare cell, window-loop and clock
 figures are those of the project's own scripts, which `make signoff` runs
@@ -175,11 +175,11 @@ table.
 | `clk` skew, slow / typical / fast | reported | 0.452 / 0.269 / 0.157 ns | 0.524 / 0.323 / 0.188 ns |
 | Scan enable insertion, slow; hold at the SE pins, fast | at most 5.0 ns; met | 1.584 ns; +0.464 ns | 1.768 ns; +0.513 ns |
 | Spare cells, reach | within 150 um | 138.7 um | 139.5 um |
-| Static 0.110% (1.33 mV) drop | 3% per rail | 0.076% | 0.110% (1.33 mV) |
+| Static IR drop | 3% per rail | 0.076% | 0.110% (1.33 mV) |
 | Die, pins, outline | release 1.2's | - | unchanged (frozen check) |
 | DRC, LVS, antennas | clean | clean | clean |
 
-The grade's timing, power, 0.110% (1.33 mV), port and DRC figures are sign-off's on G2's
+The grade's timing, power, IR, port and DRC figures are sign-off's on G2's
 build (run with `--record` at commit 860c98f, SIGNOFF PASS, 31
 checks, the first record of the grade's configuration). The column of
 release 1.2 at 8.0 ns is `scripts/report_path_classes.sh` on R2's final
@@ -222,9 +222,9 @@ signoff/moura_pse_eco2.toml --record` on E2's build at commit 28e5f3d
 | Window-advance loop, slow | reported | +0.745 ns | +0.745 ns |
 | Bank write address register load, slow | at most 300 fF | 297.9 fF | 297.9 fF |
 | Workload power at 8.0 ns | at most 32.0 mW | 28.91 mW | 28.91 mW |
-| Clock network power | at most 10.0 mW | 6.07 mW | CLOCK_28.91 mW |
+| Clock network power | at most 10.0 mW | 6.07 mW | 6.07 mW |
 | Groups per microsecond | reported | 122.1 | 122.1 |
-| Static 0.110% (1.33 mV) drop | 3% per rail | 0.110% | 0.110% (1.33 mV) |
+| Static IR drop | 3% per rail | 0.110% | 0.110% (1.33 mV) |
 | Cells, places, filler, clock tree, pins, outline | release 2.0's | - | unchanged (frozen check) |
 | Masks changed | metal and via only | - | Metal1 to Metal5, Via1 to Via4 |
 | Other nets rerouted | reported | - | 0 of 44,592 |
@@ -311,7 +311,7 @@ Open, and stated where it matters:
   check's exceptions (`signoff/moura_pse_eco1.except.toml`) are written by
   `make eco1-except` by hand after a change of the ECO, and the check fails
   until they are. `make views-selftest` and `make proofs` are not part of CI.
-- The 0.110% (1.33 mV) figure holds every TopMetal1 strap at the ideal supply. The block
+- The IR figure holds every TopMetal1 strap at the ideal supply. The block
   takes 0.5% of the 3% and leaves 2.5% to the chip grid, a share that
   sign-off cannot check (`doc/integration.rst`, section 6).
 - Releases 1.0 and 1.1 keep their tree of `sg13g2_buf_16` and their tie
