@@ -25,6 +25,16 @@ include flow/release_1v2.mk
 include flow/release_125.mk
 endif
 
+# Release 3.0 is release 2.1's netlist with the grade's flow in a smaller
+# outline, with the settings of flow/release_3v0.mk over those of the grade,
+# when FLOW_RELEASE=3v0 is given.
+BUILD_3V0 := build/$(DESIGN_NAME)_3v0
+ifeq ($(FLOW_RELEASE),3v0)
+include flow/release_1v2.mk
+include flow/release_125.mk
+include flow/release_3v0.mk
+endif
+
 NUM_THREADS ?= 8
 BUILD       ?= build/$(DESIGN_NAME)
 STAMPS      := $(BUILD)/stamps
@@ -58,6 +68,7 @@ finish   = mv $@.tmp $@
         signoff-checks signoff-checks-eco1 eco views-selftest eco1 \
         views-1v0 views-eco1 eco1-except views-1v2 release-1v2 release-views signoff-checks-1v2 \
         release-picture release-125 release-picture-125 views-125 signoff-checks-125 \
+        release-3v0 views-3v0 signoff-checks-3v0 congestion-picture \
         window-registers-selftest eco2-source eco2-model eco2-synth eco2-build eco2 eco2-target eco2-views views-eco2 signoff-checks-eco2
 all: place
 FORCE:
@@ -343,6 +354,28 @@ $(REPORT_DIR)/worst_paths.png: $(STAMPS)/picture_125 $(BUILD)/final.odb
 release-picture-125: $(REPORT_DIR)/worst_paths.png
 
 # ----------------------------------------------------------------------------
+# Release 3.0
+# ----------------------------------------------------------------------------
+# Release 2.1's sources and netlist with the grade's flow in its own build
+# folder, with the settings of flow/release_3v0.mk. The sources are the copy
+# that make eco2-source writes.
+MAKE_3V0 := $(MAKE) --no-print-directory FLOW_RELEASE=3v0
+
+release-3v0: eco2-source
+	$(MAKE_3V0) release-views release-picture-125
+
+views-3v0: release-3v0
+
+# Congestion map of the global route, with the route run again in the
+# picture's session
+$(REPORT_DIR)/congestion.png: $(BUILD)/7_grt.odb flow/congestion_picture.tcl
+	@$(call run,PICTURE_INPUT=$(BUILD)/7_grt.odb PICTURE_OUTPUT=$@ \
+	  timeout 900 openroad -gui -no_init -threads $(NUM_THREADS) flow/congestion_picture.tcl,congestion_picture)
+	@grep -E "^picture:" $(LOGS)/congestion_picture.log
+
+congestion-picture: $(REPORT_DIR)/congestion.png
+
+# ----------------------------------------------------------------------------
 # Filler, final database and GDS
 # ----------------------------------------------------------------------------
 # The final database follows the ECO stage, which is part of release 1.0.
@@ -626,7 +659,7 @@ views-125:
 release-views: $(VIEWS)/$(DESIGN_NAME).shift.sdc
 views-eco2: eco2
 	$(MAKE_125) eco2-views
-views: views-1v0 views-eco1 views-1v2 views-125 views-eco2
+views: views-1v0 views-eco1 views-1v2 views-125 views-eco2 views-3v0
 
 # Each damaged copy of the views must fail the read-back check with the
 # expected message, and the intact copy must pass. The test reads the views
@@ -676,7 +709,18 @@ endif
 AREA_REPORT ?= $(REPORT_DIR)/area_growth.txt
 PIN_REPORT  ?= $(REPORT_DIR)/pins.txt
 
-.PHONY: area-report pin-report
+LEVELS_REPORT ?= $(REPORT_DIR)/clock_levels
+
+.PHONY: area-report pin-report clock-levels
+clock-levels:
+	@test -f $(BUILD)/final.odb || { echo "[ERROR FLOW] clock-levels reads $(BUILD)/final.odb"; exit 1; }
+	@mkdir -p $(dir $(LEVELS_REPORT))
+	@for corner in slow fast; do \
+	  LEVELS_CORNER=$$corner LEVELS_INPUT=$(BUILD)/final.odb LEVELS_SPEF=$(BUILD)/final_$$corner.spef \
+	    LEVELS_SDC=$(SDC_FLOW) LEVELS_REPORT=$(LEVELS_REPORT)_$$corner.txt $(OPENROAD) flow/clock_levels.tcl \
+	    > $(LEVELS_REPORT)_$$corner.log 2>&1 || { tail -n 20 $(LEVELS_REPORT)_$$corner.log; exit 1; }; \
+	  cat $(LEVELS_REPORT)_$$corner.txt; \
+	done
 area-report:
 	@test -f $(BUILD)/final.odb -a -f $(BUILD)/1_synth.v \
 	  || { echo "[ERROR FLOW] area-report reads $(BUILD)/final.odb and $(BUILD)/1_synth.v"; exit 1; }
@@ -706,36 +750,50 @@ SIGNOFF_OUT_125  := build/signoff/$(DESIGN_NAME)-125
 SIGNOFF_125_LOG  := build/signoff_125.log
 
 # Release 1.2 and the 125 MHz grade are built one after the other beside
-# release 1.0 from the start (6 threads beside release 1.0's 8). Once the
-# grade's database, the frozen start of both, exists, the grade is signed
-# off while ECO 2 is built, and ECO 2 is signed off after the grade. Release
-# 1.2 is signed off beside ECO 1 once ECO 1's database, its frozen start,
-# exists. No more than three sign-offs run at once: a fourth beside them
-# ran the 48 GB machine out of memory (run S11).
+# release 1.0 from the start (6 threads beside release 1.0's 8), and release
+# 3.0 beside both from the start (6 threads). Once the grade's database, the
+# frozen start of both, exists, the grade is signed off while ECO 2 is
+# built, and ECO 2 is signed off after the grade. Release 1.2 is signed off
+# beside ECO 1 once ECO 1's database, its frozen start, exists. Release 3.0
+# is signed off once its own build and the grade's database, its frozen
+# start for ports and pin order, exist. Each sign-off takes one of three
+# slots (scripts/signoff_slot.sh) and waits while all three are held: a
+# fourth beside three ran the 48 GB machine out of memory (run S11). The
+# waits are logged in build/slots/slots.log and the peak memory in use in
+# build/signoff_memory.log.
 STATUS_FILES := build/release_1v2.status build/release_125.status build/signoff_125.status \
-                build/release_eco2.status build/signoff_eco2.status
+                build/release_eco2.status build/signoff_eco2.status build/release_3v0.status \
+                build/signoff_3v0.status
+SIGNOFF_SLOTS := 3
+slot           = bash scripts/signoff_slot.sh build/slots $(SIGNOFF_SLOTS) $(1)
 
 signoff:
 	@test "$(BUILD)" = build/$(DESIGN_NAME) || { echo "[ERROR FLOW] sign-off reads build/$(DESIGN_NAME)"; exit 1; }
-	rm -rf $(BUILD) $(ECO1_BUILD) $(BUILD_1V2) $(BUILD_125) $(ECO2_BUILD) $(SIGNOFF_1V2_LOG) $(SIGNOFF_125_LOG) \
-	  $(ECO2_SIGNOFF_LOG) $(STATUS_FILES)
+	rm -rf $(BUILD) $(ECO1_BUILD) $(BUILD_1V2) $(BUILD_125) $(ECO2_BUILD) $(BUILD_3V0) $(SIGNOFF_1V2_LOG) \
+	  $(SIGNOFF_125_LOG) $(ECO2_SIGNOFF_LOG) $(SIGNOFF_3V0_LOG) $(STATUS_FILES) build/slots build/signoff_memory.log
 	@mkdir -p build
-	@failed=""; \
+	@touch build/signoff.running; bash scripts/memory_peak.sh build/signoff.running build/signoff_memory.log & \
+	start=$$(date +%s); failed=""; \
+	$(MAKE) --no-print-directory eco2-source > build/eco2_source.log 2>&1 || { cat build/eco2_source.log; exit 1; }; \
+	{ $(MAKE) --no-print-directory release-3v0 > build/release_3v0.log 2>&1; echo $$? > build/release_3v0.status; \
+	  while [ ! -f build/release_125.status ]; do sleep 20; done; \
+	  $(call slot,3.0) $(MAKE_3V0) signoff-checks-3v0 > $(SIGNOFF_3V0_LOG) 2>&1; echo $$? > build/signoff_3v0.status; } & \
+	  line_3v0=$$!; \
 	{ $(MAKE_1V2) release-1v2 > build/release_1v2.log 2>&1; echo $$? > build/release_1v2.status; \
 	  $(MAKE_125) release-125 > build/release_125.log 2>&1; echo $$? > build/release_125.status; \
 	  { $(MAKE) --no-print-directory views-eco2 > build/release_eco2.log 2>&1; echo $$? > build/release_eco2.status; } & \
 	    eco2_build=$$!; \
-	  $(MAKE_125) signoff-checks-125 > $(SIGNOFF_125_LOG) 2>&1; echo $$? > build/signoff_125.status; \
+	  $(call slot,2.0) $(MAKE_125) signoff-checks-125 > $(SIGNOFF_125_LOG) 2>&1; echo $$? > build/signoff_125.status; \
 	  wait $$eco2_build; \
-	  $(MAKE_125) signoff-checks-eco2 > $(ECO2_SIGNOFF_LOG) 2>&1; echo $$? > build/signoff_eco2.status; } & chain=$$!; \
+	  $(call slot,2.1) $(MAKE_125) signoff-checks-eco2 > $(ECO2_SIGNOFF_LOG) 2>&1; echo $$? > build/signoff_eco2.status; } & chain=$$!; \
 	$(MAKE) --no-print-directory eco || failed="$$failed release-1.0-build"; \
-	$(MAKE) --no-print-directory signoff-checks || failed="$$failed release-1.0"; \
+	$(call slot,1.0) $(MAKE) --no-print-directory signoff-checks || failed="$$failed release-1.0"; \
 	$(MAKE) --no-print-directory eco1 views-eco1 || failed="$$failed eco1-build"; \
 	while [ ! -f build/release_1v2.status ]; do sleep 20; done; \
 	[ "$$(cat build/release_1v2.status)" = 0 ] || failed="$$failed release-1.2-build"; \
 	tail -n 5 build/release_1v2.log; \
-	$(MAKE_1V2) signoff-checks-1v2 > $(SIGNOFF_1V2_LOG) 2>&1 & checks_1v2=$$!; \
-	$(MAKE) --no-print-directory signoff-checks-eco1 || failed="$$failed eco1"; \
+	$(call slot,1.2) $(MAKE_1V2) signoff-checks-1v2 > $(SIGNOFF_1V2_LOG) 2>&1 & checks_1v2=$$!; \
+	$(call slot,1.1) $(MAKE) --no-print-directory signoff-checks-eco1 || failed="$$failed eco1"; \
 	wait $$checks_1v2 || failed="$$failed release-1.2"; \
 	cat $(SIGNOFF_1V2_LOG); \
 	wait $$chain; \
@@ -747,8 +805,16 @@ signoff:
 	tail -n 5 build/release_eco2.log; \
 	[ "$$(cat build/signoff_eco2.status)" = 0 ] || failed="$$failed release-2.1"; \
 	cat $(ECO2_SIGNOFF_LOG); \
+	wait $$line_3v0; \
+	[ "$$(cat build/release_3v0.status)" = 0 ] || failed="$$failed release-3.0-build"; \
+	tail -n 5 build/release_3v0.log; \
+	[ "$$(cat build/signoff_3v0.status)" = 0 ] || failed="$$failed release-3.0"; \
+	cat $(SIGNOFF_3V0_LOG); \
+	rm -f build/signoff.running; sleep 11; \
+	cat build/slots/slots.log; tail -n 1 build/signoff_memory.log; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($$failed )"; exit 1; fi; \
-	echo "make signoff: PASS for release 1.0, ECO 1, release 1.2, the 125 MHz grade and release 2.1"
+	echo "make signoff: PASS for release 1.0, ECO 1, release 1.2, the 125 MHz grade, release 2.1 and release 3.0"
 
 # Sign-off of one database and the project's own checks of it: a shift
 # simulation through every chain, the floorplan and scan targets, the
@@ -843,6 +909,24 @@ signoff-checks-eco2:
 	  check masks $(call compare_masks,$(ECO2_MASKS_OLD),$(ECO2_MASKS_NEW),$(ECO2_MASKS)); \
 	  check eco2_timing_slow $(call eco2_timing,SLOW,slow); \
 	  check eco2_timing_fast $(call eco2_timing,FAST,fast);)
+
+# Release 3.0 runs the grade's own checks, compares its netlist with
+# release 2.1's, and adds the area report. Its four-state check runs on its
+# final netlist.
+SIGNOFF_OUT_3V0 := build/signoff/$(DESIGN_NAME)-3v0
+SIGNOFF_3V0_LOG := build/signoff_3v0.log
+
+signoff-checks-3v0:
+	@test "$(BUILD)" = $(BUILD_3V0) || { echo "[ERROR FLOW] run as make FLOW_RELEASE=3v0 signoff-checks-3v0"; exit 1; }
+	$(call signoff_checks,$(DESIGN_NAME)_3v0,$(BUILD),$(SIGNOFF_OUT_3V0),$(LOGS)/signoff,$(SDC_SHIFT),3v0,\
+	  check netlist_2v1 cmp $(BUILD)/1_synth.v $(ECO2_BUILD)/1_synth.v; \
+	  check scan_enable bash scripts/report_scan_enable.sh $(BUILD)/final.odb $(SDC_SHIFT); \
+	  check spares $(OPENROAD_PY) scripts/report_spares.py $(BUILD)/final.odb; \
+	  check power_split $(OPENROAD_PY) flow/report_power_split.py $(BUILD)/final.odb $(SIGNOFF_OUT_3V0) \
+	    $(REPORT_DIR)/power_split.txt; \
+	  check path_classes bash scripts/report_path_classes.sh $(BUILD)/final.odb $(SDC_FLOW); \
+	  check x_check_netlist env X_CHECK_DIR=$(BUILD)/x_check bash tb/run_x_check.sh $(BUILD)/final.v; \
+	  check area_report $(OPENROAD_PY) flow/report_area.py $(BUILD)/final.odb $(BUILD)/1_synth.v $(REPORT_DIR)/area.txt;)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -718,6 +718,88 @@ the block is hardened at ``LANES = 6``. Its groups of six pixels leave packed,
 four groups to three beats, and the throughput of one group a cycle is six
 pixels a cycle.
 
+6.6 Release 3.0 outline and floorplan
+-------------------------------------
+
+Sections 6.1 to 6.5 hold for releases 1.0 to 2.1. Release 3.0 builds release
+2.1's netlist (the 125 MHz grade with the right-edge range error) in a
+smaller outline for a chip slot of its own. It is not a drop-in for release
+2.1: the outline and the pin positions change, and the ports, their edges and
+their order do not. Its settings are in ``flow/release_3v0.mk`` and its
+outline in ``flow/outline_3v0.json``, which ``make FLOW_RELEASE=3v0
+outline-3v0`` wrote from the floorplan script's derivation.
+
+The outline follows the rule of section 6.1 at 65% in place of 52%, on
+release 2.1's synthesized netlist, as the following table gives.
+
+======================== ====================== ==================================================
+Quantity                 Value                  Derivation
+======================== ====================== ==================================================
+Standard-cell area       600,810 um2            Release 2.1's netlist, as the floorplan reads it
+Macro area               652,089 um2            As in section 6.1
+Core area at 65%         1,927,536 um2          (600,810 + 652,089) / 0.65
+Core width               2,945.28 um            sqrt(4.5 x core area) = 2,945.2, snapped to 6,136 sites
+Core height              653.94 um              Width / 4.5 = 654.5, snapped to 173 rows
+Utilization as placed    65.05%                 (600,810 + 652,089) / (2,945.28 x 653.94)
+Aspect as placed         4.50                   2,945.28 / 653.94
+Die                      2,965.44 x 676.62 um   Core plus margins of 10.08 um (x) and 11.34 um (y)
+Die area                 2,006,476 um2          Goal at most 2,020,000 um2
+======================== ====================== ==================================================
+
+The bank row of section 6.2 is kept. Of the core width, 73.32 um are left
+beyond what the row needs, against 420.84 um in releases 1.0 to 2.1.
+
+======================================== ============= =========================================
+Item                                     Width         Derivation
+======================================== ============= =========================================
+Row needs                                2,871.96 um   Section 6.2
+Core width                               2,945.28 um
+Room for channel and sides               163.32 um     2,945.28 - 2,781.96
+Channel as placed                        143.04 um     150 um planned, cut to 163.32 - 2 x 10 and
+                                                       snapped down to two sites
+Side clearance as placed                 10.14 um      On each side, the 10 um keep-out and 0.14 um
+======================================== ============= =========================================
+
+The channel keeps all the room, because it holds the 68 south pins, their
+input registers and the only vertical route from the south edge across the
+bank row, and because the even banks beside it carry the read data that the
+window takes. The sides hold nothing: no pin lies beside the bank row's outer
+ends, and the band above the row is reached over the banks. The floorplan
+script still fails when the row does not fit.
+
+The band above the bank row is 430.17 um high (653.94 less 219.77 and the
+4 um keep-out), and 307.39 um beside the mesh store. Global placement pads
+each cell by one site on each side and runs before tie sharing, with the read
+capture registers fixed: on release 2.1's netlist it sees 877,745 um2 of
+movable cells (951,435 um2 with its pin-density allowance) on 1,224,558 um2 of
+free rows, a utilization of 77.7% by its own count (55.6% in release 2.0). The
+target density is set to 0.80, above that figure with the 3.95% that
+timing-driven placement adds; the stock 0.62 of releases 1.0 to 2.1 stops
+placement here.
+
+Routing supply is counted at the global router's adjusted capacities: Metal2
+to Metal5 over the logic (35%, 50%, 85% and 85% of their tracks), over the
+banks only Metal5 in the horizontal, less its straps, and no vertical track
+across the bank row outside the channel. TopMetal1 carries straps only. The
+pins keep their edges and order, with positions derived again by the same
+rules.
+
+======================= ============== ====================== ================ ======================
+Group                   Edge           Span, um               Pitch            Release 2.1
+======================= ============== ====================== ================ ======================
+Source pins, ``clk``,   South, channel 1,434.24 to 1,530.72   1.44 um          1.92 um, in its channel
+``rst_n``                                                     (3 tracks)
+Output pins             North, centre  1,420.32 to 1,545.12   1.92 um          1.92 um
+Mesh and ring pins      West           355.74 to 421.26       1.68 um          1.68 um
+Scan and test pins      East           438.90 to 470.82       1.68 um          1.68 um
+======================= ============== ====================== ================ ======================
+
+The spans are pin centres from the die's lower left corner. The power grid,
+tie cells, spare cells and scan chains follow section 6.4 and releases 1.2 to
+2.1, derived again for the outline: three rows of spare clusters at
+217.98 um, 22 columns at 133.9 um (175.7 um allowed for a reach of 150 um).
+The clock tree is built again for the outline.
+
 7. Verification
 ===============
 

@@ -70,6 +70,10 @@ eco2_function_checks() {
 }
 step eco2_function eco2_function_checks
 
+# Release 3.0's configuration against the lock. Its sources and netlist are
+# release 2.1's, which the step above checks.
+step release_3v0_lock release_lock 3v0
+
 # Four-state check of the control outputs after reset
 step x_check bash tb/run_x_check.sh
 
