@@ -362,7 +362,7 @@ release-picture-125: $(REPORT_DIR)/worst_paths.png
 MAKE_3V0 := $(MAKE) --no-print-directory FLOW_RELEASE=3v0
 
 release-3v0: eco2-source
-	$(MAKE_3V0) release-views release-picture-125
+	$(MAKE_3V0) release-views release-picture-125 congestion-picture
 
 views-3v0: release-3v0
 
@@ -711,7 +711,7 @@ PIN_REPORT  ?= $(REPORT_DIR)/pins.txt
 
 LEVELS_REPORT ?= $(REPORT_DIR)/clock_levels
 
-.PHONY: area-report pin-report clock-levels
+.PHONY: area-report pin-report clock-levels clock-levels-selftest
 clock-levels:
 	@test -f $(BUILD)/final.odb || { echo "[ERROR FLOW] clock-levels reads $(BUILD)/final.odb"; exit 1; }
 	@mkdir -p $(dir $(LEVELS_REPORT))
@@ -721,6 +721,15 @@ clock-levels:
 	    > $(LEVELS_REPORT)_$$corner.log 2>&1 || { tail -n 20 $(LEVELS_REPORT)_$$corner.log; exit 1; }; \
 	  cat $(LEVELS_REPORT)_$$corner.txt; \
 	done
+
+# The level report must fail on a database whose tree is not the tree
+# builder's of release 1.2 on: release 1.0's final database.
+clock-levels-selftest:
+	@test -f build/$(DESIGN_NAME)/final.odb || { echo "[ERROR FLOW] clock-levels-selftest reads build/$(DESIGN_NAME)/final.odb"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@$(call expect_fail,LEVELS_CORNER=slow LEVELS_INPUT=build/$(DESIGN_NAME)/final.odb \
+	  LEVELS_SPEF=build/$(DESIGN_NAME)/final_slow.spef LEVELS_SDC=$(SDC_FLOW) LEVELS_REPORT=$(CHECKS)/clock_levels_1v0.txt \
+	  $(OPENROAD) flow/clock_levels.tcl,clock_levels_stock_tree,FAIL clock levels: no clock tree cells)
 area-report:
 	@test -f $(BUILD)/final.odb -a -f $(BUILD)/1_synth.v \
 	  || { echo "[ERROR FLOW] area-report reads $(BUILD)/final.odb and $(BUILD)/1_synth.v"; exit 1; }

@@ -751,3 +751,118 @@ strip shorter than a frame is fed in time depends on where the host's reads
 fall, so a host that sends such strips back to back should read the status
 more often than once per frame. No shorter bound was derived.
 
+
+14. Release 3.0 (the 65% outline)
+=================================
+
+Release 3.0 is release 2.1's function and netlist, byte for byte, built
+again in a smaller outline for a chip slot of its own (block specification,
+section 6.6). It is not a drop-in for release 2.1: the outline and the pin
+positions change. The ports, their edges and their order on each edge, the
+clocks at 8.0 ns and 50 ns, the modes, the scan chains, the port budgets,
+the layers and the power goals are release 2.1's; sign-off's frozen check
+confirms the ports and their order against release 2.0's final database,
+whose ports release 2.1 keeps. Its figures come from run F1 and its
+sign-off with ``--record`` (run record of release 3.0). The function,
+status rule and bench behaviour are those of section 13.
+
+14.1 Outline and pins
+---------------------
+
+The die is 2,965.44 x 676.62 um (2,006,476 um2), against 3,312.96 x
+756.00 um, with the core at (10.08, 11.34) um as before. The banks keep
+their row along the south edge with the source channel between the even
+banks, now 143.04 um wide, and the mesh store the north-west corner. The pin
+positions, as pin centres from the die's lower left corner, are given in the
+following table; the order within each group is that of section 5.
+
+======================= ============== ====================== ============
+Group                   Edge           Span                   Pitch
+======================= ============== ====================== ============
+``src_*``, ``clk``,     South          1,434.24 to 1,530.72   1.44 um
+``rst_n``
+``out_*``               North          1,420.32 to 1,545.12   1.92 um
+``mesh_*``, ``ring_*``  West           355.74 to 421.26       1.68 um
+``scan_*``,             East           438.90 to 470.82       1.68 um
+``test_mode``
+======================= ============== ====================== ============
+
+The south pins stand at three Metal2 tracks in place of four. The
+TopMetal1 supply straps keep their width, pitch and offset from the core
+(39 of each supply, the first VSS strap 13.60 um from the core edge).
+
+14.2 Port timing and hold
+-------------------------
+
+The external delays of section 12.1 hold unchanged. The block meets them
+with the slack of the following table, from ``scripts/report_path_classes.sh``
+on F1's final database (worst path from the inputs and to the outputs of
+each interface; slow corner for setup, fast corner for hold).
+
+=============================== ============ ============ ============ ============
+Interface                       Input setup  Output setup Input hold   Output hold
+=============================== ============ ============ ============ ============
+Source (``src_*``)              +0.583 ns    +3.117 ns    +0.076 ns    +0.225 ns
+Output (``out_*``)              +0.182 ns    +3.428 ns    +0.248 ns    +0.169 ns
+Mesh (``mesh_*``)               +1.529 ns    +2.350 ns    +0.114 ns    +0.208 ns
+Ring (``ring_*``), ``ring_clk`` +6.829 ns    +28.990 ns   +0.221 ns    +0.175 ns
+Scan (``scan_*``), functional   +3.199 ns    +3.585 ns    +0.046 ns    +0.174 ns
+=============================== ============ ============ ============ ============
+
+Against release 2.1, the source inputs lose about 1.0 ns of their margin
+(+0.583 against +1.598 ns) and ``out_ready`` about 0.37 ns (+0.182 against
++0.555 ns, now the block's worst setup path, into an output entry's clock
+gate). Both are met within the block's share; a chip that used the old
+margins for its own paths must not.
+
+14.3 Clock insertion delay
+--------------------------
+
+The tree is built again by the same stage for the outline. The chip's tree
+must balance its interface flops to the figures of the following table, from
+the clock report on F1's extracted layout.
+
+============ ========== ============ ============ ============ ==========
+Clock        Corner     Least        Mean         Most         Skew
+============ ========== ============ ============ ============ ==========
+``clk``      slow       1.564 ns     1.857 ns     2.182 ns     0.453 ns
+``clk``      typical    0.971 ns     1.158 ns     1.362 ns     0.289 ns
+``clk``      fast       0.616 ns     0.733 ns     0.854 ns     0.172 ns
+``ring_clk`` slow       0.812 ns     1.002 ns     1.084 ns     0.187 ns
+``ring_clk`` typical    0.496 ns     0.621 ns     0.675 ns     0.126 ns
+``ring_clk`` fast       0.311 ns     0.390 ns     0.426 ns     0.082 ns
+============ ========== ============ ============ ============ ==========
+
+The mean ``clk`` insertion is 53 ps longer than release 2.1's at the slow
+corner and the skew 71 ps smaller.
+
+14.4 Power and IR drop
+----------------------
+
+On the workload with ``clk`` at 8.0 ns, release 3.0 draws 28.50 mW at the
+typical corner, of which 5.74 mW is the clock network, against 28.91 and
+6.07 mW for release 2.1: the shorter wires take 0.41 mW off, 0.34 mW of it in
+the clock tree. The static drop of the block's own grid is 0.059% (0.71 mV)
+on the workload, with every TopMetal1 pin shape held at the ideal supply,
+against 0.110% (1.33 mV); the share of section 6 is unchanged.
+
+14.5 Scan enable, spare cells and ties
+--------------------------------------
+
+The scan enable tree is built and timed as in release 2.0: the project's
+scan enable report on F1's extracted layout gives an insertion of at most
+1.586 ns at the slow corner and +0.423 ns of hold at the SE pins at the fast
+corner. The 66 spare cell clusters keep the mix of section 11.4, in three
+rows at 217.98 um and 22 columns at 133.9 um; every standard cell lies
+within 130.9 um of a cluster's centre. Release 3.0 holds 779 tie cells.
+
+14.6 Views
+----------
+
+Release 3.0's views are written by ``make views`` into
+``build/moura_pse_3v0/views``, the same set as release 2.1's. Its LEF and
+Liberty files are committed under ``views/`` with the prefix
+``moura_pse_3v0``, and its sign-off configuration compares them with its
+build. The read-back check and its selftest
+(``make FLOW_RELEASE=3v0 views-selftest``, 20 damaged copies, each refused)
+pass on release 3.0's views.

@@ -102,6 +102,41 @@ moura_pse-1v2,synth_cells,35742
 moura_pse-1v2,throughput_margin,1.03392
 moura_pse-1v2,timed_endpoints,41786
 moura_pse-1v2,wire_length_um,2.36523e+06
+moura_pse-3v0,bench_magnify_excess_stalls,0
+moura_pse-3v0,bench_multistrip_cycles,5839
+moura_pse-3v0,bench_multistrip_first_strip_wait,1036
+moura_pse-3v0,bench_multistrip_groups,4672
+moura_pse-3v0,bench_multistrip_groups_per_cycle,0.8001
+moura_pse-3v0,bench_multistrip_other_excess_stalls,0
+moura_pse-3v0,bench_multistrip_strip_start_stalls,1030
+moura_pse-3v0,bench_multistrip_strips,4
+moura_pse-3v0,bench_stripes_cycles,2518
+moura_pse-3v0,bench_stripes_first_strip_wait,1036
+moura_pse-3v0,bench_stripes_groups,2448
+moura_pse-3v0,bench_stripes_groups_per_cycle,0.9722
+moura_pse-3v0,bench_stripes_other_excess_stalls,0
+moura_pse-3v0,bench_stripes_strip_start_stalls,0
+moura_pse-3v0,bench_stripes_strips,2
+moura_pse-3v0,bench_workload_crossings,47
+moura_pse-3v0,bench_workload_cycles,4127
+moura_pse-3v0,bench_workload_excess_stalls,0
+moura_pse-3v0,bench_workload_groups,4032
+moura_pse-3v0,cell_area_um2,786292
+moura_pse-3v0,core_area_um2,1.92604e+06
+moura_pse-3v0,die_area_um2,2.00648e+06
+moura_pse-3v0,excepted_endpoints,20860
+moura_pse-3v0,exceptions,12
+moura_pse-3v0,groups_per_cycle,0.976981
+moura_pse-3v0,groups_per_us,122.123
+moura_pse-3v0,hold_slack_ns,0.047856
+moura_pse-3v0,max_delays_ns,58
+moura_pse-3v0,period_ns,8
+moura_pse-3v0,power_mw,28.5014
+moura_pse-3v0,setup_slack_ns,0.181982
+moura_pse-3v0,synth_cells,35682
+moura_pse-3v0,throughput_margin,1.03392
+moura_pse-3v0,timed_endpoints,41714
+moura_pse-3v0,wire_length_um,2.24573e+06
 moura_pse-eco1,bench_magnify_excess_stalls,0
 moura_pse-eco1,bench_multistrip_cycles,4805
 moura_pse-eco1,bench_multistrip_first_strip_wait,1036
