@@ -93,6 +93,13 @@ S12   3c83719    6       1.0, ECO 1,  +0.094   0.000     +0.047  0         0    
                          MHz and 2.1  +0.231   0.000     +0.051  0         0
                          signed off   +0.240   0.000     +0.050  0         0
                                       +0.240   0.000     +0.051  0         0
+F1    d62d9f3    6       3.0, 65%     +0.160   0.000     -       0         -         35,609   600,782   2,945.28 x 653.94
+                         outline,
+                         placement
+                         and global   +0.151   0.000     +0.054
+                         route;
+                         GDS, signed  +0.196   0.000     +0.051  0         0
+                         off
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -155,6 +162,13 @@ release 2.1's sign-off ran out of memory (signoff_s11.rst). S12 is ``make
 signoff`` of the five releases from a clean checkout of commit 3c83719
 (signoff_s12.rst), whose lines give 1.0, ECO 1, 1.2, the grade and 2.1 in
 that order.
+F1 is release 3.0's build at 6 threads on the working tree that commit
+d62d9f3 holds (area_3v0.rst): its lines give setup after placement repair
+with ideal clocks (the trial gate of +0.15 ns), setup and hold after the
+routed repair at global route, and the final stage's figures on the
+extracted layout. One trial closed, so its database went on to GDS
+unchanged. Its sign-off with ``--record`` wrote the first record of release
+3.0's configuration.
 S7 was ``make signoff`` of both releases from a clean checkout. Release 1.0
 passed with S6's figures, and ECO 1 failed because its sub-make rebuilt
 release 1.0's final database without the ECO stage's sizing

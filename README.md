@@ -7,7 +7,8 @@ distortion mesh with six bilinear lanes, and is hardened flat as the level
 `moura_pse` on IHP SG13G2 at 117.5 MHz (8.51 ns), and as a 125 MHz (8.0 ns)
 speed grade of the same netlist: 35,667 logic cells from
 synthesis, four two-port 512x32 line-buffer banks and one single-port 256x32
-mesh store, in a die of 3,312.96 x 756.00 um.
+mesh store, in a die of 3,312.96 x 756.00 um, and in a die of
+2,965.44 x 676.62 um as release 3.0.
 
 ![Routed layout, run S6](runs/moura_pse_final.png)
 
@@ -230,6 +231,53 @@ signoff/moura_pse_eco2.toml --record` on E2's build at commit 28e5f3d
 | Other nets rerouted | reported | - | 0 of 44,592 |
 | DRC, LVS, antennas | clean | clean | clean |
 
+## Area recovery and release 3.0
+
+Release 3.0 is release 2.1's function and netlist, byte for byte, built
+again in a smaller outline for a chip slot of its own: the rule of section
+6.1 of the specification at 65% starting utilization in place of 52%, a
+2,945.28 x 653.94 um core and a die of 2,006,476 um2 against 2,504,598 um2
+(specification, section 6.6). It is not a drop-in for release 2.1, since
+the outline and the pin positions change; the ports keep their edges and
+order (sign-off's frozen check against release 2.0). Its settings are in
+`flow/release_3v0.mk` (`CORE_UTILIZATION` 0.65, the placement density 0.80
+derived from the placer's own 77.7%, the spare grid), which releases 1.0 to
+2.1 never read, and its outline in `flow/outline_3v0.json`, written by
+`make FLOW_RELEASE=3v0 outline-3v0`. One trial, F1, passed every gate at
+placement and global route (setup +0.160 ns after placement repair with
+ideal clocks, no global-route overflow, the estimate of routing demand
+within 3 points of the router's table on every layer) and went on to GDS
+unchanged. The derivation, the floorplan decisions, the trial and the
+comparison with G2 and E2 are in `runs/area_3v0.rst`, and the integration
+notes give what changes for the chip (section 14).
+
+![Release 3.0, run F1: the upper clock tree (one colour) and the nets of the 40 worst setup paths (another)](runs/moura_pse_3v0.png)
+
+![Release 3.0, run F1: routing congestion of the global route](runs/congestion_3v0.png)
+
+The following table gives the targets against release 2.1 (E2) and release
+3.0 (F1). Sign-off figures are those of `signoff run
+signoff/moura_pse_3v0.toml --record` on F1's build at commit d62d9f3
+(SIGNOFF PASS, 31 checks), the rest from the project's own scripts on F1's
+database.
+
+| Target | Requirement | Release 2.1 (E2) | Release 3.0 (F1) |
+|---|---|---|---|
+| Die area | at most 2,020,000 um2 | 2,504,598 um2 | 2,006,476 um2 |
+| Utilization of the core, cells without filler and macros | reported | 59.90% | 74.68% |
+| Functional setup, slow, 8.0 ns | not below zero | +0.240 ns | +0.182 ns |
+| Hold, func and shift, fast | not below zero | +0.026 ns | +0.048 ns |
+| Shift setup at 20 MHz | not below zero | +25.955 ns | +25.582 ns |
+| Window-advance loop, slow | reported | +0.745 ns | +0.356 ns |
+| Workload power at 8.0 ns | at most 32.0 mW | 28.91 mW | 28.50 mW |
+| Clock network power | at most 10.0 mW | 6.07 mW | 5.74 mW |
+| Static IR drop | 3% per rail | 0.110% (1.33 mV) | 0.059% (0.71 mV) |
+| `clk` skew, slow | reported | 0.524 ns | 0.453 ns |
+| Routed wire | reported | 2,374 mm | 2,246 mm |
+| Groups per microsecond | reported | 122.1 | 122.1 |
+| Ports, edges, order | release 2.1's | - | unchanged (frozen check) |
+| DRC, LVS, antennas | clean | clean | clean |
+
 ## Hand-off views
 
 `make views` writes the views of release 1.0 from the final database into
@@ -293,8 +341,34 @@ the timing of the changed nets among them) pass on its database, and
 `make FLOW_RELEASE=125 masks-selftest`, `make FLOW_RELEASE=125
 spares-used-selftest` and `make eco2-qualifier-selftest` show the new
 checks failing on damaged inputs.
+Release 3.0 builds release 2.1's netlist again in the outline from 65%
+starting utilization, meets 8.0 ns and the die area goal of 2,020,000 um2
+in its first trial, is signed off in a configuration of its own with the
+locked limits of release 3.0, and its own scripts pass on its database;
+`make FLOW_RELEASE=3v0 views-selftest` passes on its views, and
+`make clock-levels-selftest` shows the new clock level report failing on a
+database whose tree is not the tree builder's.
 
 Open, and stated where it matters:
+
+- Release 3.0's worst setup path is `out_ready` into an output entry's
+  clock gate enable, a `nor2_1` of 0.92 ns driving 77 fF, at +0.182 ns
+  against release 2.1's +0.240 ns; the source inputs keep +0.583 ns of
+  their budget against +1.598 ns, and the window-advance loop +0.356 ns
+  against +0.745 ns (`runs/area_3v0.rst`, section 4). The placement
+  density of 0.80 was derived and set once; no other value was run.
+- Release 3.0's estimate of routing demand was made from G2's global route
+  table, scaled by area and placed wire, while F1's global route ran, and
+  not before the trial started. The congestion map is the global route run
+  again in the picture's session, not the flow stage's own route.
+- The sign-off slots and the memory log of `make signoff`
+  (`scripts/signoff_slot.sh`, `scripts/memory_peak.sh`) have no selftest;
+  the slot script was tried by hand once, three jobs on two slots, the
+  third waiting 15 s.
+- On F1 the project's own scripts for the record were run with the commands
+  of `make FLOW_RELEASE=3v0 signoff-checks-3v0` less its sign-off run,
+  since the record's sign-off ran beside them; `make signoff` runs the
+  target whole.
 
 - Release 1.0's scan enable stays untimed, because its flow declares every
   path from `scan_en` and `test_mode` false when release 1.0's settings are
@@ -479,6 +553,10 @@ all five SIGNOFF PASS (31, 32, 32, 32 and 32 checks), every own script
 passing, and final databases byte for byte S6's, C1's, R2's, G2's and E2's
 (`runs/signoff_s12.rst`).
 
+## Release 3.0
+
+{RELEASE30}
+
 ## Use
 
 The test command is `make ci`. It runs the model tests, the sign-off
@@ -492,17 +570,24 @@ and the GDS, `make eco1` ECO 1 on release 1.0's final database,
 `make release-125` the 125 MHz grade in `build/moura_pse_125`
 (`FLOW_RELEASE=125`), `make eco2` release 2.1 from the grade's final database
 (`make eco2-source` alone writes its patched sources and cases,
-`make eco2-model` runs the copy's model tests), `make views` the hand-off
-views of all five, and `make signoff` rebuilds everything, the ECOs
-included, and runs the whole sign-off of release 1.0, ECO 1, release 1.2,
-the grade and release 2.1, each with the project's own scripts. Release
-1.2 and then the grade are built beside release 1.0 at 6 threads; the grade
-is signed off once it exists, beside ECO 2, which is then built and signed
-off, and release 1.2 beside ECO 1.
+`make eco2-model` runs the copy's model tests), `make release-3v0` release
+3.0 with its views and pictures in `build/moura_pse_3v0` (`FLOW_RELEASE=3v0`),
+`make views` the hand-off views of all six, and `make signoff` rebuilds
+everything, the ECOs included, and runs the whole sign-off of release 1.0,
+ECO 1, release 1.2, the grade, release 2.1 and release 3.0, each with the
+project's own scripts. Release 1.2 and then the grade are built beside
+release 1.0 at 6 threads, and release 3.0 beside both from the start at 6
+threads; the grade is signed off once it exists, beside ECO 2, which is then
+built and signed off, release 1.2 beside ECO 1, and release 3.0 once its
+build and the grade's database exist. Each sign-off takes one of three slots
+(`scripts/signoff_slot.sh`), so that no more than three run at once; the
+waits are logged in `build/slots/slots.log` and the peak memory in
+`build/signoff_memory.log`.
 `scripts/report_path_classes.sh DATABASE FUNC_SDC` times a final database by
 path class and port interface. `make proofs` runs the formal proof of section 7.4 of the
-specification, and `make area-report` and `make pin-report` read the final
-database.
+specification, and `make area-report`, `make pin-report` and
+`make clock-levels` (the clock tree's insertion and spread by level) read
+the final database.
 
 The project needs these installed tools: `signoff` (the sign-off command,
 which judges every check), OpenROAD, Yosys with `read_slang`, SymbiYosys with
@@ -524,5 +609,5 @@ IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform files in
 | `flow/`, `Makefile` | Flow stages and settings |
 | `views/` | Committed LEF and Liberty views |
 | `eco/` | Release 2.1's RTL and bench patches, and its fault patch |
-| `signoff/` | Sign-off configurations of releases 1.0, 1.1 (ECO 1), 1.2, 2.0 (the 125 MHz grade) and 2.1 (ECO 2), and locked limits |
+| `signoff/` | Sign-off configurations of releases 1.0, 1.1 (ECO 1), 1.2, 2.0 (the 125 MHz grade), 2.1 (ECO 2) and 3.0, and locked limits |
 | `runs/` | Run table, run records, layout picture, report excerpts |
