@@ -68,7 +68,7 @@ finish   = mv $@.tmp $@
         signoff-checks signoff-checks-eco1 eco views-selftest eco1 \
         views-1v0 views-eco1 eco1-except views-1v2 release-1v2 release-views signoff-checks-1v2 \
         release-picture release-125 release-picture-125 views-125 signoff-checks-125 \
-        release-3v0 views-3v0 signoff-checks-3v0 congestion-picture \
+        release-3v0 views-3v0 signoff-checks-3v0 congestion-picture floorplan-row-selftest \
         window-registers-selftest eco2-source eco2-model eco2-synth eco2-build eco2 eco2-target eco2-views views-eco2 signoff-checks-eco2
 all: place
 FORCE:
@@ -374,6 +374,16 @@ $(REPORT_DIR)/congestion.png: $(BUILD)/7_grt.odb flow/congestion_picture.tcl
 	@grep -E "^picture:" $(LOGS)/congestion_picture.log
 
 congestion-picture: $(REPORT_DIR)/congestion.png
+
+# The floorplan script must refuse an outline whose core is narrower than
+# the bank row needs: a copy of release 3.0's outline 80.16 um narrower,
+# 2,865.12 um against the 2,871.96 um that the row needs.
+floorplan-row-selftest: $(BUILD)/1_synth.v
+	@mkdir -p $(CHECKS)
+	@python3 -c 'import json, sys; o = json.load(open(sys.argv[1])); o["core_width_um"] = round(o["core_width_um"] - 80.16, 2); \
+	  json.dump(o, open(sys.argv[2], "w"))' $(CORE_OUTLINE) $(CHECKS)/outline_narrow.json
+	@$(call expect_fail,CORE_OUTLINE=$(CHECKS)/outline_narrow.json $(OPENROAD_PY) flow/floorplan.py $(BUILD)/1_synth.v \
+	  $(CHECKS)/outline_narrow.odb $(CHECKS)/outline_narrow.json.report,floorplan_row_too_narrow,the bank row needs a core of)
 
 # ----------------------------------------------------------------------------
 # Filler, final database and GDS
