@@ -555,7 +555,18 @@ passing, and final databases byte for byte S6's, C1's, R2's, G2's and E2's
 
 ## Release 3.0
 
-{RELEASE30}
+Release 3.0 is release 2.1's function and netlist in the outline from 65%:
+commit c981fe5 with the layout of run F1. `signoff run
+signoff/moura_pse_3v0.toml --release` on F1's build at that commit ended
+SIGNOFF PASS with nothing pending, 32 checks passed
+(`runs/release_3_0.rst`); the kit's extra DRC rules, left out of a release
+of this size, passed on the same layout in F1's sign-off. It meets 8.0 ns
+with +0.182 ns of setup and +0.048 ns of hold, draws 28.50 mW on the
+workload (clock 5.74 mW), and takes 2,006,476 um2 of die against the goal of
+2,020,000 um2. Its views are those of `build/moura_pse_3v0/views`, with the
+committed LEF and Liberty files under `views/` named `moura_pse_3v0*`, and
+the integration notes give what changes against release 2.1 (section 14).
+{S13}
 
 ## Use
 
