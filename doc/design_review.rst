@@ -117,17 +117,17 @@ found without fault.
 ==== ======== ============================================================ ============================================================ ==============================================
 ID   Severity Failing case                                                 Fix                                                          Covered by
 ==== ======== ============================================================ ============================================================ ==============================================
-A1   high     Global placement pads each cell by one site on each side and The density is derived from the placer's own figures (0.80    Run F1: global placement log, utilization
-              runs before tie sharing: it sees about 877,000 um2 of cells  against its 77.7%) and set with ``CORE_UTILIZATION`` 0.65   77.7% and no density error; global route
-              on about 1,225,000 um2 of rows, and the stock density of     in ``flow/release_3v0.mk``, which releases 1.0 to 2.1 never  overflow 0; ``make signoff`` rebuilds releases
+A1   high     Global placement pads each cell by one site on each side and The density is derived from the placer's own figures (0.80   Run F1: global placement log, utilization
+              runs before tie sharing: it sees about 877,000 um2 of cells  against its 77.7%) and set with ``CORE_UTILIZATION`` 0.65 in 77.7% and no density error; global route
+              on about 1,225,000 um2 of rows, and the stock density of     ``flow/release_3v0.mk``, which releases 1.0 to 2.1 never     overflow 0; ``make signoff`` rebuilds releases
               0.62 stops it                                                read                                                         1.0 to 2.1 byte-equal
-A2   high     The plan counted TopMetal1 as routing supply over the banks, Supply is counted at the router's adjusted capacities: Metal2 Run F1: the estimate against the global
-              where signals stop at Metal5 and no vertical track crosses   to Metal5 over the logic, horizontal Metal5 less straps over router's resource table (run record of release
-              the bank row                                                 the banks, nothing on TopMetal1                              3.0, section 2); the flow check's signal layer
-                                                                                                                                        item in sign-off
-A3   medium   A trial gate of about 5% of 8.0 ns at placement lets a trial The gate is setup after placement repair at the slow corner   Run F1's row in the run table (+0.160 ns after
+A2   high     The plan counted TopMetal1 as routing supply over the banks, Supply is counted at the router's adjusted capacities:       Run F1: the estimate against the global
+              where signals stop at Metal5 and no vertical track crosses   Metal2 to Metal5 over the logic, horizontal Metal5 less      router's resource table (run record of release
+              the bank row                                                 straps over the banks, nothing on TopMetal1                  3.0, section 1.4); the flow check's signal
+                                                                                                                                        layer item in sign-off
+A3   medium   A trial gate of about 5% of 8.0 ns at placement lets a trial The gate is setup after placement repair at the slow corner  Run F1's row in the run table (+0.160 ns after
               at -0.40 ns go on, which ends near -0.6 ns after the tree    with ideal clocks, OCV and uncertainty of at least +0.15 ns  placement repair, no failing endpoint); its
-              and sign-off                                                 with no failing endpoint                                     sign-off slack
+              and sign-off                                                 with no failing endpoint                                     sign-off slack (+0.182 ns)
 A4   medium   One ``make signoff`` of six releases can run four sign-offs  Each sign-off takes one of three slots                       The record of the next full ``make signoff``:
               at once and run the 48 GB machine out of memory              (``scripts/signoff_slot.sh``); release 3.0's build starts at slots log, peak memory, total time
                                                                            once at 6 threads; the record gives peak memory, waits and

@@ -64,7 +64,7 @@ sharing, with the 128 read capture registers fixed. Its log on run F1 gives
 1,224,558 um2 of free rows: a utilization of 77.70% by its own count, against
 55.57% in G2. The target density must lie above that, and the 0.62 of
 releases 1.0 to 2.1 stops placement. It is set to 0.80 in
-``flow/release_3v0.mk``: the issue's 0.75 with the repair buffers, and room
+``flow/release_3v0.mk``: the plan's ratio of about 0.75 with the placement buffers, and room
 for the 3.95% that timing-driven placement added (final placement area
 988,989 um2). F1 placed with no density error.
 
