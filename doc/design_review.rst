@@ -124,7 +124,7 @@ A1   high     Global placement pads each cell by one site on each side and The d
 A2   high     The plan counted TopMetal1 as routing supply over the banks, Supply is counted at the router's adjusted capacities:       Run F1: the estimate against the global
               where signals stop at Metal5 and no vertical track crosses   Metal2 to Metal5 over the logic, horizontal Metal5 less      router's resource table (run record of release
               the bank row                                                 straps over the banks, nothing on TopMetal1                  3.0, section 1.4); the flow check's signal
-                                                                                                                                        layer item in sign-off
+                                                                                                                                        layers item (43,965 nets on Metal2 to Metal5)
 A3   medium   A trial gate of about 5% of 8.0 ns at placement lets a trial The gate is setup after placement repair at the slow corner  Run F1's row in the run table (+0.160 ns after
               at -0.40 ns go on, which ends near -0.6 ns after the tree    with ideal clocks, OCV and uncertainty of at least +0.15 ns  placement repair, no failing endpoint); its
               and sign-off                                                 with no failing endpoint                                     sign-off slack (+0.182 ns)
