@@ -282,9 +282,9 @@ database.
 
 `make views` writes the views of release 1.0 from the final database into
 `build/moura_pse/views`, those of release 1.1 from the ECO's database into
-`build/moura_pse_eco1/views`, those of releases 1.2, 2.0 and 2.1 into
-`build/moura_pse_1v2/views`, `build/moura_pse_125/views` and
-`build/moura_pse_eco2/views`. It reads each set back, failing on a missing
+`build/moura_pse_eco1/views`, those of releases 1.2, 2.0, 2.1 and 3.0 into
+`build/moura_pse_1v2/views`, `build/moura_pse_125/views`,
+`build/moura_pse_eco2/views` and `build/moura_pse_3v0/views`. It reads each set back, failing on a missing
 port, a pin off its edge or layer, a supply pin off the TopMetal1 straps, any
 shape on TopMetal2, a layout stream cut short, a corner mix-up, a shift model
 without its scan arcs or a constraint name that matches nothing.
@@ -293,20 +293,23 @@ without its scan arcs or a constraint name that matches nothing.
 1.1's, and as `make FLOW_RELEASE=1v2 views-selftest` on twenty of release
 1.2's (all twenty failed as expected on R2's views), and with
 `FLOW_RELEASE=125 SELFTEST_BUILD=build/moura_pse_eco2` on twenty of release
-2.1's (all twenty failed as expected on E2's views). The integrator receives
+2.1's (all twenty failed as expected on E2's views), and as
+`make FLOW_RELEASE=3v0 views-selftest` on twenty of release 3.0's (all
+twenty failed as expected on F1's views). The integrator receives
 the GDS, the LEF abstract, Liberty at the slow, typical and fast corners (for
-releases 1.1 to 2.1, of both the `func` and `shift` modes), the final
+releases 1.1 to 3.0, of both the `func` and `shift` modes), the final
 netlist with and without supply pins, SPEF at the three corners and the
 `func` and `shift` constraints. The LEF and the Liberty files are also
 committed under `views/`, release 1.0's from run S6's build, release 1.1's
 with the prefix `moura_pse_1v1`, release 1.2's with the prefix
 `moura_pse_1v2` from R2's build, release 2.0's with `moura_pse_125` from
-G2's and release 2.1's with `moura_pse_2v1` from E2's (its LEF equals
-release 2.0's), and sign-off compares them with every build.
+G2's, release 2.1's with `moura_pse_2v1` from E2's (its LEF equals
+release 2.0's) and release 3.0's with `moura_pse_3v0` from F1's, and
+sign-off compares them with every build.
 The integration notes (`doc/integration.rst`) give the pins, the supply
 straps, the port budgets, the clocks and resets, the scan chains, what
-releases 1.2, 2.0 and 2.1 change (sections 11 to 13) and what is not
-covered.
+releases 1.2, 2.0, 2.1 and 3.0 change (sections 11 to 14) and what is
+not covered.
 
 ## Status
 
