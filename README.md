@@ -350,7 +350,9 @@ in its first trial, is signed off in a configuration of its own with the
 locked limits of release 3.0, and its own scripts pass on its database;
 `make FLOW_RELEASE=3v0 views-selftest` passes on its views, and
 `make clock-levels-selftest` shows the new clock level report failing on a
-database whose tree is not the tree builder's.
+database whose tree is not the tree builder's, and
+`make FLOW_RELEASE=3v0 floorplan-row-selftest` the floorplan script
+refusing an outline 6.84 um short of the bank row.
 
 Open, and stated where it matters:
 
