@@ -128,8 +128,8 @@ A2   high     The plan counted TopMetal1 as routing supply over the banks, Suppl
 A3   medium   A trial gate of about 5% of 8.0 ns at placement lets a trial The gate is setup after placement repair at the slow corner  Run F1's row in the run table (+0.160 ns after
               at -0.40 ns go on, which ends near -0.6 ns after the tree    with ideal clocks, OCV and uncertainty of at least +0.15 ns  placement repair, no failing endpoint); its
               and sign-off                                                 with no failing endpoint                                     sign-off slack (+0.182 ns)
-A4   medium   One ``make signoff`` of six releases can run four sign-offs  Each sign-off takes one of three slots                       The record of the next full ``make signoff``:
-              at once and run the 48 GB machine out of memory              (``scripts/signoff_slot.sh``); release 3.0's build starts at slots log, peak memory, total time
+A4   medium   One ``make signoff`` of six releases can run four sign-offs  Each sign-off takes one of three slots                       Run S13 (``make signoff``): at most three at
+              at once and run the 48 GB machine out of memory              (``scripts/signoff_slot.sh``); release 3.0's build starts at once, peak 38,411 MiB, 146 minutes
                                                                            once at 6 threads; the record gives peak memory, waits and
                                                                            total time
 ==== ======== ============================================================ ============================================================ ==============================================

@@ -220,6 +220,14 @@ record's power table once it was written. ``make FLOW_RELEASE=3v0
 views-selftest`` passed: the intact views pass the read-back check and each
 of the 20 damaged copies is refused with its message.
 
+Run S13, ``make signoff`` from a clean checkout of commit c981fe5, rebuilt
+release 3.0 beside releases 1.0 to 2.1 and ran ``make FLOW_RELEASE=3v0
+signoff-checks-3v0`` whole: ``SIGNOFF PASS moura_pse-3v0: 32 passed`` and
+every own script passing, with a final database byte for byte F1's (MD5
+252aad37) (``runs/signoff_s13.rst``). The release run on F1's build at
+commit c981fe5 ended SIGNOFF PASS with nothing pending
+(``runs/release_3_0.rst``).
+
 4. Against G2 and E2
 ====================
 
@@ -330,4 +338,4 @@ external minimum delay, as in G2.
   are counted as top level.
 - The own scripts on F1 for the record were run with the commands of
   ``make FLOW_RELEASE=3v0 signoff-checks-3v0`` less its sign-off run; the
-  full target runs in ``make signoff``.
+  whole target ran in S13 and passed.

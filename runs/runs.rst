@@ -100,6 +100,12 @@ F1    d62d9f3    6       3.0, 65%     +0.160   0.000     -       0         -    
                          route;
                          GDS, signed  +0.196   0.000     +0.051  0         0
                          off
+S13   c981fe5    6       1.0, ECO 1,  +0.094   0.000     +0.047  0         0         35,667   600,889   3,292.80 x 733.32
+                         1.2, 125     +0.077   0.000     +0.046  n/a       0
+                         MHz, 2.1     +0.231   0.000     +0.051  0         0
+                         and 3.0      +0.240   0.000     +0.050  0         0
+                         signed off   +0.240   0.000     +0.051  0         0
+                                      +0.196   0.000     +0.051  0         0                              2,945.28 x 653.94
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -169,6 +175,9 @@ routed repair at global route, and the final stage's figures on the
 extracted layout. One trial closed, so its database went on to GDS
 unchanged. Its sign-off with ``--record`` wrote the first record of release
 3.0's configuration.
+S13 is ``make signoff`` of the six releases from a clean checkout of commit
+c981fe5 (signoff_s13.rst), whose lines give 1.0, ECO 1, 1.2, the grade, 2.1
+and 3.0 in that order.
 S7 was ``make signoff`` of both releases from a clean checkout. Release 1.0
 passed with S6's figures, and ECO 1 failed because its sub-make rebuilt
 release 1.0's final database without the ECO stage's sizing

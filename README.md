@@ -372,8 +372,8 @@ Open, and stated where it matters:
   third waiting 15 s.
 - On F1 the project's own scripts for the record were run with the commands
   of `make FLOW_RELEASE=3v0 signoff-checks-3v0` less its sign-off run,
-  since the record's sign-off ran beside them; `make signoff` runs the
-  target whole.
+  since the record's sign-off ran beside them; the whole target ran in S13
+  and passed.
 
 - Release 1.0's scan enable stays untimed, because its flow declares every
   path from `scan_en` and `test_mode` false when release 1.0's settings are
@@ -571,7 +571,13 @@ workload (clock 5.74 mW), and takes 2,006,476 um2 of die against the goal of
 2,020,000 um2. Its views are those of `build/moura_pse_3v0/views`, with the
 committed LEF and Liberty files under `views/` named `moura_pse_3v0*`, and
 the integration notes give what changes against release 2.1 (section 14).
-{S13}
+Run S13, `make signoff` from a clean checkout of commit c981fe5, ended
+`make signoff: PASS for release 1.0, ECO 1, release 1.2, the 125 MHz grade,
+release 2.1 and release 3.0` in 146 minutes: all six SIGNOFF PASS (31, 32,
+32, 32, 32 and 32 checks), every own script passing, final databases byte
+for byte S6's, C1's, R2's, G2's, E2's and F1's, at most three sign-offs at
+once (one waited 945 s for a slot) and a peak of 38,411 MiB of memory in use
+(`runs/signoff_s13.rst`).
 
 ## Use
 
