@@ -185,8 +185,9 @@ made.
 3. Sign-off
 ===========
 
-``signoff run signoff/moura_pse_3v0.toml --record`` on F1's build (commit
-d62d9f3 with the record's rows then written, 6 threads) ended ``SIGNOFF PASS
+``signoff run signoff/moura_pse_3v0.toml --record`` on F1's build (with the
+working tree that commit d62d9f3 holds, at 6 jobs; its rows were committed
+in c981fe5) ended ``SIGNOFF PASS
 moura_pse-3v0: 31 passed; not applicable: levels, faults, record``. Among
 its checks: the lock, equivalence of the layout's netlist against release
 3.0's synthesized netlist, the bench on the RTL and both netlists, coverage

@@ -257,9 +257,9 @@ notes give what changes for the chip (section 14).
 
 The following table gives the targets against release 2.1 (E2) and release
 3.0 (F1). Sign-off figures are those of `signoff run
-signoff/moura_pse_3v0.toml --record` on F1's build at commit d62d9f3
-(SIGNOFF PASS, 31 checks), the rest from the project's own scripts on F1's
-database.
+signoff/moura_pse_3v0.toml --record` on F1's build, with the working tree
+that commit d62d9f3 holds (SIGNOFF PASS, 31 checks), the rest from the
+project's own scripts on F1's database.
 
 | Target | Requirement | Release 2.1 (E2) | Release 3.0 (F1) |
 |---|---|---|---|
