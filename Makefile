@@ -8,6 +8,7 @@ SHELL       := /bin/bash
 include flow/config.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/w1k.mk
 
 # Release 1.2 is built by the same rules, with its own settings and build
 # folder, when FLOW_RELEASE=1v2 is given.
@@ -33,6 +34,16 @@ ifeq ($(FLOW_RELEASE),3v0)
 include flow/release_1v2.mk
 include flow/release_125.mk
 include flow/release_3v0.mk
+endif
+
+# The W1K derivative is release 2.1's function on 1024x32 banks, a top of
+# its own, built with release 1.2's flow and the settings of
+# flow/release_w1k.mk, when FLOW_RELEASE=w1k is given. Its top is named
+# before release 1.2's settings are read, since they name views after it.
+ifeq ($(FLOW_RELEASE),w1k)
+export DESIGN_NAME = moura_pse_w1k
+include flow/release_1v2.mk
+include flow/release_w1k.mk
 endif
 
 NUM_THREADS ?= 8
@@ -69,6 +80,7 @@ finish   = mv $@.tmp $@
         views-1v0 views-eco1 eco1-except views-1v2 release-1v2 release-views signoff-checks-1v2 \
         release-picture release-125 release-picture-125 views-125 signoff-checks-125 \
         release-3v0 views-3v0 signoff-checks-3v0 congestion-picture floorplan-row-selftest \
+        release-w1k views-w1k signoff-checks-w1k \
         window-registers-selftest eco2-source eco2-model eco2-synth eco2-build eco2 eco2-target eco2-views views-eco2 signoff-checks-eco2
 all: place
 FORCE:
@@ -138,7 +150,8 @@ pdn: $(BUILD)/3_pdn.odb
 # ----------------------------------------------------------------------------
 # Global placement and scan stitching
 # ----------------------------------------------------------------------------
-SDC_FILES    = constraints/moura_pse.common.sdc $(SDC_FLOW) $(SDC_SHIFT)
+SDC_COMMON   = constraints/moura_pse.common.sdc
+SDC_FILES    = $(SDC_COMMON) $(SDC_FLOW) $(SDC_SHIFT)
 GPL_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER BANK_MACRO MACRO_PIN_HALO_UM \
                DONT_USE_CELLS TIEHI_CELL TIELO_CELL
 
@@ -255,13 +268,14 @@ cts: $(BUILD)/6_post_cts.odb
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-GRT_SETTINGS = GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN GRT_SLEW_MARGIN GRT_CAP_MARGIN \
+GRT_SETTINGS = GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_CHAIN_CELLS GRT_CHAIN_SPAN_UM \
+               LAYER_RC_TCL \
                ANTENNA_CELL ANTENNA_MARGIN \
                MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_MIN_LAYER DONT_USE_CELLS \
                $(REPAIR_SETTINGS) CTS_HOLD_MARGIN
 
 $(STAMPS)/7_grt: $(STAMPS)/6_post_cts FORCE
-	@$(call stamp,$< flow/global_route.tcl flow/report_timing.tcl,$(GRT_SETTINGS))
+	@$(call stamp,$< flow/global_route.tcl flow/report_timing.tcl $(LAYER_RC_TCL),$(GRT_SETTINGS))
 
 $(BUILD)/7_grt.odb: $(STAMPS)/7_grt $(BUILD)/6_post_cts.odb
 	@$(call run,$(OPENROAD) flow/global_route.tcl,7_grt)
@@ -384,6 +398,19 @@ floorplan-row-selftest: $(BUILD)/1_synth.v
 	  json.dump(o, open(sys.argv[2], "w"))' $(CORE_OUTLINE) $(CHECKS)/outline_narrow.json
 	@$(call expect_fail,CORE_OUTLINE=$(CHECKS)/outline_narrow.json $(OPENROAD_PY) flow/floorplan.py $(BUILD)/1_synth.v \
 	  $(CHECKS)/outline_narrow.odb $(CHECKS)/outline_narrow.json.report,floorplan_row_too_narrow,the bank row needs a core of)
+
+# ----------------------------------------------------------------------------
+# W1K derivative
+# ----------------------------------------------------------------------------
+# The derivative's sources and netlist with release 1.2's flow in its own
+# build folder, with the settings of flow/release_w1k.mk. The sources are
+# the copy that make w1k-source writes.
+MAKE_W1K := $(MAKE) --no-print-directory FLOW_RELEASE=w1k
+
+release-w1k: w1k-source
+	$(MAKE_W1K) release-views release-picture-125 congestion-picture
+
+views-w1k: release-w1k
 
 # ----------------------------------------------------------------------------
 # Filler, final database and GDS
@@ -612,7 +639,7 @@ ECO1_VIEW_MODELS := func:$(DESIGN_NAME)_func shift:$(DESIGN_NAME)_shift
 
 view_check = $(OPENROAD_PY) flow/check_views.py $(1) $(2)/final.odb $(3)
 view_stamp = $(call stamp,$< flow/views.tcl flow/check_views.py flow/check_views.tcl \
-               constraints/$(DESIGN_NAME).common.sdc $(SDC_FLOW) $(1),FILL_CELLS $(2))
+               $(SDC_COMMON) $(SDC_FLOW) $(1),FILL_CELLS $(2))
 
 # Arguments: build folder, shift constraints, timing models. The models are
 # written from copies of the constraints without the driving cell, each
@@ -623,7 +650,7 @@ view_stamp = $(call stamp,$< flow/views.tcl flow/check_views.py flow/check_views
 define write_views
 @rm -rf $(1)/views $(1)/view_sdc
 @mkdir -p $(1)/views $(1)/view_sdc
-@sed '/set_driving_cell/d' constraints/$(DESIGN_NAME).common.sdc > $(1)/view_sdc/$(DESIGN_NAME).common.sdc
+@sed '/set_driving_cell/d' $(SDC_COMMON) > $(1)/view_sdc/$(notdir $(SDC_COMMON))
 @cp $(SDC_FLOW) $(1)/view_sdc/$(DESIGN_NAME).func.sdc
 @cp $(2) $(1)/view_sdc/$(DESIGN_NAME).shift.sdc
 @cp $(1)/final.gds $(1)/views/$(DESIGN_NAME).gds
@@ -669,7 +696,7 @@ views-125:
 release-views: $(VIEWS)/$(DESIGN_NAME).shift.sdc
 views-eco2: eco2
 	$(MAKE_125) eco2-views
-views: views-1v0 views-eco1 views-1v2 views-125 views-eco2 views-3v0
+views: views-1v0 views-eco1 views-1v2 views-125 views-eco2 views-3v0 views-w1k
 
 # Each damaged copy of the views must fail the read-back check with the
 # expected message, and the intact copy must pass. The test reads the views
@@ -775,28 +802,35 @@ SIGNOFF_125_LOG  := build/signoff_125.log
 # built, and ECO 2 is signed off after the grade. Release 1.2 is signed off
 # beside ECO 1 once ECO 1's database, its frozen start, exists. Release 3.0
 # is signed off once its own build and the grade's database, its frozen
-# start for ports and pin order, exist. Each sign-off takes one of three
-# slots (scripts/signoff_slot.sh) and waits while all three are held: a
-# fourth beside three ran the 48 GB machine out of memory (run S11). The
+# start for ports and pin order, exist. The W1K derivative is built once
+# release 3.0's build is done and signed off after release 3.0. Each
+# sign-off takes one of three slots (scripts/signoff_slot.sh) and waits
+# while all three are held: a fourth beside three ran the 48 GB machine out
+# of memory (run S11). The derivative's build holds a slot as well, so that
+# it never runs beside three sign-offs. The
 # waits are logged in build/slots/slots.log and the peak memory in use in
 # build/signoff_memory.log.
 STATUS_FILES := build/release_1v2.status build/release_125.status build/signoff_125.status \
                 build/release_eco2.status build/signoff_eco2.status build/release_3v0.status \
-                build/signoff_3v0.status
+                build/signoff_3v0.status build/release_w1k.status build/signoff_w1k.status
 SIGNOFF_SLOTS := 3
 slot           = bash scripts/signoff_slot.sh build/slots $(SIGNOFF_SLOTS) $(1)
 
 signoff:
 	@test "$(BUILD)" = build/$(DESIGN_NAME) || { echo "[ERROR FLOW] sign-off reads build/$(DESIGN_NAME)"; exit 1; }
-	rm -rf $(BUILD) $(ECO1_BUILD) $(BUILD_1V2) $(BUILD_125) $(ECO2_BUILD) $(BUILD_3V0) $(SIGNOFF_1V2_LOG) \
-	  $(SIGNOFF_125_LOG) $(ECO2_SIGNOFF_LOG) $(SIGNOFF_3V0_LOG) $(STATUS_FILES) build/slots build/signoff_memory.log
+	rm -rf $(BUILD) $(ECO1_BUILD) $(BUILD_1V2) $(BUILD_125) $(ECO2_BUILD) $(BUILD_3V0) $(BUILD_W1K) $(SIGNOFF_1V2_LOG) \
+	  $(SIGNOFF_125_LOG) $(ECO2_SIGNOFF_LOG) $(SIGNOFF_3V0_LOG) $(SIGNOFF_W1K_LOG) $(STATUS_FILES) build/slots build/signoff_memory.log
 	@mkdir -p build
 	@touch build/signoff.running; bash scripts/memory_peak.sh build/signoff.running build/signoff_memory.log & \
 	start=$$(date +%s); failed=""; \
 	$(MAKE) --no-print-directory eco2-source > build/eco2_source.log 2>&1 || { cat build/eco2_source.log; exit 1; }; \
 	{ $(MAKE) --no-print-directory release-3v0 > build/release_3v0.log 2>&1; echo $$? > build/release_3v0.status; \
+	  { $(call slot,w1k-build) $(MAKE) --no-print-directory release-w1k > build/release_w1k.log 2>&1; \
+	    echo $$? > build/release_w1k.status; } & w1k_build=$$!; \
 	  while [ ! -f build/release_125.status ]; do sleep 20; done; \
-	  $(call slot,3.0) $(MAKE_3V0) signoff-checks-3v0 > $(SIGNOFF_3V0_LOG) 2>&1; echo $$? > build/signoff_3v0.status; } & \
+	  $(call slot,3.0) $(MAKE_3V0) signoff-checks-3v0 > $(SIGNOFF_3V0_LOG) 2>&1; echo $$? > build/signoff_3v0.status; \
+	  wait $$w1k_build; \
+	  $(call slot,w1k) $(MAKE_W1K) signoff-checks-w1k > $(SIGNOFF_W1K_LOG) 2>&1; echo $$? > build/signoff_w1k.status; } & \
 	  line_3v0=$$!; \
 	{ $(MAKE_1V2) release-1v2 > build/release_1v2.log 2>&1; echo $$? > build/release_1v2.status; \
 	  $(MAKE_125) release-125 > build/release_125.log 2>&1; echo $$? > build/release_125.status; \
@@ -829,11 +863,15 @@ signoff:
 	tail -n 5 build/release_3v0.log; \
 	[ "$$(cat build/signoff_3v0.status)" = 0 ] || failed="$$failed release-3.0"; \
 	cat $(SIGNOFF_3V0_LOG); \
+	[ "$$(cat build/release_w1k.status)" = 0 ] || failed="$$failed w1k-build"; \
+	tail -n 5 build/release_w1k.log; \
+	[ "$$(cat build/signoff_w1k.status)" = 0 ] || failed="$$failed w1k"; \
+	cat $(SIGNOFF_W1K_LOG); \
 	rm -f build/signoff.running; sleep 11; \
 	cat build/slots/slots.log; tail -n 1 build/signoff_memory.log; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($$failed )"; exit 1; fi; \
-	echo "make signoff: PASS for release 1.0, ECO 1, release 1.2, the 125 MHz grade, release 2.1 and release 3.0"
+	echo "make signoff: PASS for release 1.0, ECO 1, release 1.2, the 125 MHz grade, release 2.1, release 3.0 and W1K release 1.0"
 
 # Sign-off of one database and the project's own checks of it: a shift
 # simulation through every chain, the floorplan and scan targets, the
@@ -945,6 +983,25 @@ signoff-checks-3v0:
 	    $(REPORT_DIR)/power_split.txt; \
 	  check path_classes bash scripts/report_path_classes.sh $(BUILD)/final.odb $(SDC_FLOW); \
 	  check x_check_netlist env X_CHECK_DIR=$(BUILD)/x_check bash tb/run_x_check.sh $(BUILD)/final.v; \
+	  check area_report $(OPENROAD_PY) flow/report_area.py $(BUILD)/final.odb $(BUILD)/1_synth.v $(REPORT_DIR)/area.txt;)
+
+# The derivative runs release 3.0's own checks on its database, with its
+# own scan shift bench and bank model (flow/release_w1k.mk) and its own
+# four-state bench, whose script is called by absolute paths since it runs
+# from the copy's root.
+SIGNOFF_OUT_W1K := build/signoff/moura_pse_w1k
+SIGNOFF_W1K_LOG := build/signoff_w1k.log
+
+signoff-checks-w1k:
+	@test "$(BUILD)" = $(BUILD_W1K) || { echo "[ERROR FLOW] run as make FLOW_RELEASE=w1k signoff-checks-w1k"; exit 1; }
+	$(call signoff_checks,moura_pse_w1k,$(BUILD),$(SIGNOFF_OUT_W1K),$(LOGS)/signoff,$(SDC_SHIFT),w1k,\
+	  check scan_enable bash scripts/report_scan_enable.sh $(BUILD)/final.odb $(SDC_SHIFT); \
+	  check spares $(OPENROAD_PY) scripts/report_spares.py $(BUILD)/final.odb; \
+	  check power_split $(OPENROAD_PY) flow/report_power_split.py $(BUILD)/final.odb $(SIGNOFF_OUT_W1K) \
+	    $(REPORT_DIR)/power_split.txt; \
+	  check path_classes bash scripts/report_path_classes.sh $(BUILD)/final.odb $(SDC_FLOW); \
+	  check x_check_netlist env X_CHECK_DIR=$(abspath $(BUILD))/x_check bash $(W1K_SOURCE)/tb/run_x_check.sh \
+	    $(abspath $(BUILD))/final.v; \
 	  check area_report $(OPENROAD_PY) flow/report_area.py $(BUILD)/final.odb $(BUILD)/1_synth.v $(REPORT_DIR)/area.txt;)
 
 # ----------------------------------------------------------------------------
@@ -1083,3 +1140,8 @@ ci:
 # ECO 2 checks
 # ----------------------------------------------------------------------------
 include flow/eco2_bench.mk flow/eco2_masks.mk flow/eco2_spares.mk
+
+# ----------------------------------------------------------------------------
+# W1K derivative checks
+# ----------------------------------------------------------------------------
+include flow/w1k_mutants.mk

@@ -133,3 +133,36 @@ A4   medium   One ``make signoff`` of six releases can run four sign-offs  Each 
                                                                            once at 6 threads; the record gives peak memory, waits and
                                                                            total time
 ==== ======== ============================================================ ============================================================ ==============================================
+
+5. W1K derivative plan review
+=============================
+
+The plan of the W1K derivative, release 2.1's function for source strips up
+to 1024 pixels on four two-port 1024x32 banks at 8.51 ns in an outline from
+65% starting utilization, was reviewed from the requirements, the plan, the
+released RTL and records and the kit's macro views. Its findings are given in
+the following table. The macro area, the outline and die area against the
+goal, the band, the bank read at zero skew and with an early SRAM clock,
+macro input setup and hold, power, the grid's reach of ``VDDARRAY!``, the
+172-bit chain with its 10-bit bank address, and a seventh sign-off in
+``make signoff`` were checked and found without fault.
+
+==== ======== ============================================================ ============================================================ ==============================================
+ID   Severity Failing case                                                 Fix                                                          Covered by
+==== ======== ============================================================ ============================================================ ==============================================
+W1   high     The writer-lead wait ends after 127 cycles without a         ``idle_count`` grows to 8 bits (255 cycles), and every other The bench's first-issue check on the
+              completed row, and a 1024-pixel row is 128 beats, so the     bound that is a row time was read against a 128-beat row     workload (16 rows complete); the workload's
+              16-row fill never happens and the workload's first strip     (section 8.1)                                                excess stall figure; the derivative's mutant
+              reaches rows not yet written                                                                                              on the count's width
+W2   medium   The right-edge term compares ``X[22:14]`` with a 7-bit       The compare takes ``X[23:14]``, and the raw position         Bench cases on column 1023 and on a step past
+              ``src_beats_m1`` and never matches a column above 511, and   saturates at 2^25 (2,048 pixels)                             column 1024 from ``X_prev`` of 1008 or more,
+              the raw position saturates at exactly 2^24, so a step from                                                                both expecting ``range_error``; the
+              1020 to 1040 pixels leaves ``range_error`` clear                                                                          derivative's mutants on both lines
+W3   medium   The scan shift simulation and the shared sign-off settings   The scan shift script takes its bench and bank macro from    The derivative's scan shift simulation in its
+              name the base engine's top, bench and 512x32 macro, while    its caller, with today's names as defaults; the derivative's own checks; byte-equal rebuilds of releases
+              ``tb/`` is locked                                            four-state check runs its own patched bench; its sign-off    1.0 to 3.0 with their scripts in
+                                                                           configuration takes the shared crossings and lists its own   ``make signoff``
+                                                                           macros
+W4   medium   Release 1.2's repair margins (0.0 and 0.05 ns) stop repair   ``flow/release_w1k.mk`` takes the grade's 0.15 and 0.20 ns   The first trial's row in the run table (setup
+              at zero, so the +0.15 ns trial gate cannot be judged         with the 8.51 ns constraints                                 after placement repair), then sign-off slack
+==== ======== ============================================================ ============================================================ ==============================================

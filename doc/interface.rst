@@ -495,3 +495,62 @@ not. Both resets together cancel the update and leave ``taken_count`` at 0.
 ``ring_update`` should be low at the edges around a reset assertion, because
 the shadow has no reset and could take the chain's value while the chain is
 being cleared.
+
+6. W1K derivative
+=================
+
+The W1K derivative, ``moura_pse_w1k``, takes source strips up to 1024 pixels
+wide. It has release 2.1's ports, streams, status field, resets and rules,
+with the changes of this section. The block specification, section 8, gives
+its implementation.
+
+6.1 Source width
+----------------
+
+``src_width`` is a multiple of 8 from 8 to 1024, so a source row is 1 to 128
+beats. Positions keep the u10.14 format of section 2.2, and the clamp of the
+block specification, section 2.2, reaches ``1023 << 14``. The output width
+(up to 1024 pixels) is unchanged.
+
+6.2 Record and chain
+--------------------
+
+``src_beats_m1`` is 7 bits wide, so the record is 164 bits and the chain 172
+bits. Chain bits 171:8 hold the record and bits 7:0 the status field of
+section 3.5, which is unchanged. The fields above ``src_beats_m1`` move up by
+one bit, as the following table gives.
+
+========== ======= ================= ========== =======================================================
+Bits       Width   Field             Format     Meaning
+========== ======= ================= ========== =======================================================
+8          1       ``new_strip``                1 starts a new strip, 0 gives the next area of the strip
+15:9       7       ``src_beats_m1``  unsigned   Source row length in beats, minus 1
+25:16      10      ``src_rows_m1``   unsigned   Source rows of the strip, minus 1
+33:26      8       ``out_groups_m1`` unsigned   Groups per output row, minus 1
+43:34      10      ``out_rows_m1``   unsigned   Output rows of the strip, minus 1
+49:44      6       ``mesh_pitch``    unsigned   Points per mesh row, 2 to 63
+59:50      10      ``area_rows_m1``  unsigned   Output rows of the area, minus 1
+83:60      24      ``x0``            u10.14     Source x of the area's first row at output pixel 0
+107:84     24      ``y0``            u10.14     Source y of the area's first row at output pixel 0
+123:108    16      ``dxdx``          u2.14      Source x step per output pixel, at most 2.0
+139:124    16      ``dxdy``          s2.14      Source x step per output row
+155:140    16      ``dydx``          s2.14      Source y step per output pixel
+171:156    16      ``dydy``          u2.14      Source y step per output row
+========== ======= ================= ========== =======================================================
+
+Bits 59:8 hold the strip terms and ``new_strip``, and bits 171:50 the area
+terms. Each engine adds 173 stages to the ring, the chain and the output flop.
+A frame through ``n`` engines is ``173 * n`` shift edges long, with one slot
+for each engine of one bit for the output flop followed by chain bits 171 to
+0. A ring of four derivatives has 692 stages, and a frame takes 34.6 us at
+20 MHz. The derivative's record is not release 2.1's, so a host must never
+mix the two layouts in one ring without a slot of the right length for each
+engine.
+
+6.3 Line-buffer banks
+---------------------
+
+Each bank holds 1024 words. Global row ``s`` is stored in slot ``s mod 16``,
+in the banks of parity ``s[0]``, with the low word of each beat in the ``lo``
+bank and the high word in the ``hi`` bank, at address ``{s[3:1], beat[6:0]}``.
+The writer limit and the ``rows_done`` rules of section 5.1 are unchanged.

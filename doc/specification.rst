@@ -945,3 +945,223 @@ start and every input free afterwards. The proof runs on abc pdr, so a pass
 is complete and not bounded. The clock gate cell is replaced there by a
 latch model of the project's own. ``make proofs-selftest`` holds the flag at 1
 instead, which must fail the same proof, and does.
+
+8. W1K derivative
+=================
+
+8.1 Function
+------------
+
+The W1K derivative, ``moura_pse_w1k``, is release 2.1's engine for source
+strips of 8 to 1024 pixels. Its ports, streams, status field and resets are
+release 2.1's, and its record, chain and bank mapping are given in the
+interface specification, section 6. Positions keep the u10.14 format, and the
+function of section 2 holds with ``src_width`` up to 1024. The changes are
+given in the following table.
+
+============================ ========================================== ==========================================
+Item                         Release 2.1                                Derivative
+============================ ========================================== ==========================================
+``src_beats_m1``             6 bits, up to 64 beats                     7 bits, up to 128 beats
+Record and chain             163 and 171 bits                           164 and 172 bits
+Bank                         Two-port 512x32                            Two-port 1024x32
+Bank address                 ``{s[3:1], beat[5:0]}``                    ``{s[3:1], beat[6:0]}``
+Clamp to the last column     Up to ``511 << 14``                        Up to ``1023 << 14``
+Raw position saturation      At 2^24 (1,024 pixels)                     At 2^25 (2,048 pixels)
+Right-edge ``range_error``   ``X[22:14]`` against the last column       ``X[23:14]`` against the last column
+Writer-lead timeout          127 cycles without a completed row         255 cycles without a completed row
+============================ ========================================== ==========================================
+
+The raw position of a row's first group and the lane positions
+(``X + l * dxdx``, up to 14 pixels beyond ``X``) pass 2^24 near the right
+edge of a 1024-pixel strip. Every width that carries them holds the carry up
+to the clamp, and the raw position saturates at 2^25, so that a step from
+``X_prev`` = 1020 to a raw 1040 pixels is clamped and sets ``range_error``
+as section 2.2 states. The step clamp's sum ``X_prev + (16 << 14)`` keeps 24
+bits: it can wrap only from ``X_prev`` of 1008 pixels on, where the clamped
+position never lies above ``X_prev + 16``, because the last column is at most
+1023.
+
+The writer-lead wait of section 3.4 ends after 255 cycles without a completed
+row, since a 1024-pixel row takes 128 cycles at one beat a cycle. The fill of
+16 rows then takes 16 x 128 + 12 = 2,060 cycles for a 1024-pixel strip. Every
+other bound of the RTL that is a row time was read against a 128-beat row:
+the writer's beat counter and the fetch controller's columns, residency
+fields, tags and read addresses grow by one bit. The slot, stall and group
+counts, the row counters and the reset lengths do not depend on the row
+length and are unchanged.
+
+The derivative's sources are release 2.1's with ``w1k/w1k_rtl.patch`` and,
+for the bench, model and cases, ``w1k/w1k_bench.patch`` on top, applied to a
+copy by ``make w1k-source``. The two-port wrapper ``pse_sram_2p1024x32``
+takes the place of ``pse_sram_2p512x32``, and the top is renamed in
+``rtl/moura_pse.sv``.
+
+8.2 Memories and bank read
+--------------------------
+
+The four banks are two-port 1024x32 macros (``RM_IHPSG13_2P_1024x32_c2_bm_bist``,
+685.49 x 385.37 um, the width of the 512x32 and 1.75 times its height) on the
+mapping of the interface specification, section 6.3. The mesh store is
+unchanged. The macros' input setup and hold tables are those of the 512x32,
+so hold at the macro inputs is repaired as in releases 1.0 to 3.0. The read
+path keeps the capture registers at the banks' pins (section 3.2), and the
+banks' clock pins must arrive no later than their capture registers. The
+budget of the read at the slow corner is given in the following table, from
+the kit's views and the paths of run K1.
+
+================================= ============ ==================================================
+Item                              Value        Derivation
+================================= ============ ==================================================
+Period less setup uncertainty     8.25 ns      8.51 - 0.26
+Access, ``B_CLK`` to ``B_DOUT``   7.789 ns     7.418 ns in the slow view with ideal clocks, and 5%
+Wire to the capture register      0.000 ns     The register sits at the pin
+Capture register setup            0.333 ns     ``sg13g2_sdfrbpq_1`` at zero clock slew, and 5%
+Slack with ideal clocks           +0.128 ns    8.25 - 7.789 - 0.333, run K1 after placement
+SRAM clock ahead of the registers 0.543 ns     One tree level above the taps (section 4.6)
+Slack after the tree              +0.767 ns    Run K1, with the setup of 0.303 ns at the tree's
+                                               clock slew
+================================= ============ ==================================================
+
+Release 2.1's 512x32 read takes 6.898 ns with the derate and leaves
++0.509 ns with ideal clocks at 8.0 ns. The derivative's read therefore stays
+below the trial gate of +0.15 ns with ideal clocks (section 8.5) by 22 ps,
+since no wire or cell on it can be repaired, and meets it once the tree
+clocks the banks early.
+
+8.3 Outline
+-----------
+
+The outline follows the rule of section 6.1 at 65%, on the derivative's
+synthesized netlist, as release 3.0's does (section 6.6). Its settings are in
+``flow/release_w1k.mk``, and ``make FLOW_RELEASE=w1k outline-w1k`` wrote
+``flow/outline_w1k.json`` from the floorplan script's derivation, given in
+the following table.
+
+======================== ====================== ==================================================
+Quantity                 Value                  Derivation
+======================== ====================== ==================================================
+Standard cells           36,025 cells           Synthesis, 35,952 of them logic cells (release 2.1:
+                                                35,609)
+Standard-cell area       606,748 um2            The derivative's netlist, as the floorplan reads it
+Bank macro               685.49 x 385.37 um     Kit LEF, two-port 1024x32
+Macro area               1,106,158 um2          4 x 685.49 x 385.37 + 416.64 x 118.78
+Core area at 65%         2,635,240 um2          (606,748 + 1,106,158) / 0.65
+Core width               3,443.52 um            sqrt(4.5 x core area) = 3,443.6, snapped to 7,174 sites
+Core height              763.56 um              Width / 4.5 = 765.3, snapped to 202 rows
+Utilization as placed    65.15%                 (606,748 + 1,106,158) / (3,443.52 x 763.56)
+Aspect as placed         4.51                   3,443.52 / 763.56
+Die                      3,463.68 x 786.24 um   Core plus margins of 10.08 um (x) and 11.34 um (y)
+Die area                 2,723,284 um2          Goal at most 2,760,000 um2
+======================== ====================== ==================================================
+
+8.4 Floorplan
+-------------
+
+The bank row of section 6.2 is kept with the taller banks. Its parts are
+given in the following table.
+
+======================================== ============= =========================================
+Item                                     Width         Derivation
+======================================== ============= =========================================
+Four banks and two gaps of 20 um         2,781.96 um   4 x 685.49 + 2 x 20
+Row needs                                2,871.96 um   With the least channel of 70 um and two
+                                                       side keep-outs of 10 um
+Core width                               3,443.52 um
+Room beyond the least row                571.56 um     3,443.52 - 2,871.96
+Channel as placed                        149.76 um     150 um planned, snapped down to two sites
+Side clearance as placed                 255.90 um     On each side
+======================================== ============= =========================================
+
+The channel keeps the plan of releases 1.0 to 3.0, since what it holds does
+not grow: the 68 south pins, their input registers and the only vertical
+route from the south edge across the bank row. The rest of the room goes to
+the two sides. Nothing needs to lie there, because no pin lies beside the
+row's outer ends and the transport and capture registers of the outer banks
+sit at their north edges, in the band. The side rows take the spare clusters
+and tie cells of their area and stay otherwise free at the placement density
+below.
+
+The band above the bank row is 374.19 um high (763.56 less 385.37 and the
+4 um keep-out), and 251.41 um beside the mesh store. Global placement counts
+960,336 um2 of movable cells with its pin-density allowance on the free rows,
+65.85% by its own figure (77.7% in release 3.0). A target density of 0.74,
+that figure with release 3.0's timing-driven growth and 0.05 of room,
+spread the cells over 89% of the rows in run K1: the window, the lanes and
+the output buffer took the east half of the band and the east side rows, and
+a lane select path crossed 1,500 um. The target is 0.85, at which the cells
+take about the area that they took in release 3.0 (1.13 against
+1.19 mm2) and the side rows stay free (run K2). No region, blockage or guide
+is set.
+
+Routing supply is counted at the global router's adjusted capacities:
+Metal2 to Metal5 over the logic, over the banks Metal5 alone in the
+horizontal less its straps, and no vertical track across the bank row outside
+the channel. The banks now cover 40% of the core. The demand was estimated
+from release 3.0's global route (run F1) scaled by the placed wirelength
+(1,995.6 against 1,841.1 mm), and is given against the router's table of the
+derivative's trials in the following table.
+
+============ ============== ============== ============== ==============
+Layer        Supply, tracks Estimate       Run K1         Run K2
+============ ============== ============== ============== ==============
+Metal2       141,787        56.4%          55.0%          50.3%
+Metal3       250,639        52.0%          52.2%          47.8%
+Metal4       349,585        10.6%          11.4%          11.3%
+Metal5       461,410        16.7%          20.1%          20.4%
+============ ============== ============== ============== ==============
+
+The tightest places are the rows above the banks, where the capture and
+transport registers meet the window's fan-in, the channel's mouth, and the
+window-to-lane fan-out in the east half of the band. Against the estimate,
+the router put less on Metal2 and more on Metal5 (20% against 17%).
+
+The pins keep their edges and order, with positions derived again by the
+same rules. The power grid follows section 6.4 with the banks' macro grid of
+six Metal5 strap pairs, which cross each bank's ``VDD!``, ``VSS!`` and
+``VDDARRAY!`` pins from the bank's array edge, as on the 512x32. The spare
+grid is 26 columns at 132.4 um by 4 rows at 190.9 um, 86 clusters with the
+farthest cell 116.4 um from a cluster centre (140 um allowed, the reach of
+150 um less 10 um for legalization). The tie cells and the nine scan chains
+follow releases 1.2 to 3.0, and the clock tree is built again for the
+outline with the banks' clock pins one level above the taps.
+
+8.5 Verification
+----------------
+
+The derivative's model takes source strips up to 1024 pixels in the record
+layout of the interface specification, section 6.2, at ``LANES`` 6 to 8.
+The bench instantiates ``moura_pse_w1k`` and keeps release 2.1's twelve runs,
+with the derivative's cases added to them as the following table gives.
+
+============================ =====================================================================
+Plusargs                     Derivative's cases added
+============================ =====================================================================
+``+test=workload``           The sustained workload on 1024-pixel strips at a local scale of at
+                             most 1:1 (``FIGURE workload_src_width 1024``), with the check that
+                             the first output beat follows the completion of source row 15
+``+test=magnify``            Release 2.1's 512-pixel workload after a core reset
+``+test=downscale``          A 2:1 downscale across 1024 pixels (source-limited)
+``+test=stall +seed=7``      Strips of 8, 512, 520, 1016 and 1024 pixels with gaps on every stream
+``+test=stripes``            Three 1024-pixel strips back to back, the writer running into the
+                             next strip and reusing its slots, and the widths above
+``+test=areas_edges``        Release 2.1's right-edge cases moved to column 1023, the step clamp
+                             and lane clamp at the top of the position range (``topclamp``, from
+                             ``X_prev`` of 1008 or more past column 1024) and in its middle
+                             (``midclamp``, from 466 to 998 pixels), each expecting
+                             ``range_error``
+``+test=reset_core``         A core reset on a held row at column 1023
+``+test=reset_ring``         A record in the derivative's layout shifted through the ring, with
+                             the chain length and the status read back
+============================ =====================================================================
+
+``make w1k-lanes`` builds the bench at ``LANES`` 7 and 8 and runs the RTL
+against the model on their cases. ``make w1k-x-check`` runs the four-state
+check of the derivative's RTL. ``make w1k-mutants`` runs the mutants of
+``w1k/mutants.txt``, nineteen on lines that the derivative's RTL patch adds
+(widths, clamps, the saturation, the right-edge compare, the writer-lead
+count, addresses and the record field), against the workload and
+``areas_edges`` runs, and fails unless every one is killed. Fifteen of them
+share one bench build and are chosen at run time. ``make
+w1k-mutants-selftest`` shows the check failing on an equivalent mutant, on a
+text that the copy does not hold, and on a line outside the patch.

@@ -6,6 +6,14 @@ set stage_input 6_post_cts.odb
 set stage_sdc $::env(SDC_FLOW)
 source $::env(FLOW_DIR)/load.tcl
 
+# The kit's Metal5 capacitance is about half of what the extraction gives
+# (0.086 against 0.19 fF/um on the W1K derivative's run K3), which hides
+# long Metal5 nets from the repair below. A release may give fitted values
+# in LAYER_RC_TCL; releases 1.0 to 3.0 keep the kit's.
+if {[info exists ::env(LAYER_RC_TCL)]} {
+  source $::env(LAYER_RC_TCL)
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CTS_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -35,6 +43,77 @@ proc reroute_changes {} {
   }
 }
 
+# Setup repair can string a chain of rebuffer cells in series on one net and
+# then fail on the path through it (the W1K derivative's run K2: 23 buffers
+# within 20 um ahead of a lane's adder, -0.08 ns). Where GRT_CHAIN_CELLS is
+# set, chains of that many buffers or more that lie within a box of
+# GRT_CHAIN_SPAN_UM half-perimeter are taken out after each setup repair.
+# Repeaters along a long wire span more and stay. Releases 1.0 to 3.0 leave
+# it unset.
+proc remove_buffer_chains {} {
+  if {![info exists ::env(GRT_CHAIN_CELLS)]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set next [dict create]
+  set fed [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+      if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0
+          && [string match rebuffer* [[lindex $loads 0] getName]]} {
+        dict set next [$inst getName] [[lindex $loads 0] getName]
+        dict set fed [[lindex $loads 0] getName] 1
+      }
+    }
+  }
+  set names {}
+  dict for {head load} $next {
+    if {[dict exists $fed $head]} {
+      continue
+    }
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] < $::env(GRT_CHAIN_CELLS)} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach name $chain {
+      lassign [[$block findInst $name] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])
+                    / double([$block getDbUnitsPerMicron])}]
+    if {$span <= $::env(GRT_CHAIN_SPAN_UM)} {
+      lappend names {*}$chain
+    }
+  }
+
+  # remove_buffers with no names strips every buffer, the clock tree too
+  puts "buffer chains: [llength $names] buffers removed"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+    reroute_changes
+    estimate_parasitics -global_routing
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -61,6 +140,7 @@ repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MA
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
 reroute_changes
 estimate_parasitics -global_routing
+remove_buffer_chains
 
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -allow_setup_violations
 reroute_changes
@@ -75,6 +155,7 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 reroute_changes
 estimate_parasitics -global_routing
+remove_buffer_chains
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -74,6 +74,21 @@ step eco2_function eco2_function_checks
 # release 2.1's, which the step above checks.
 step release_3v0_lock release_lock 3v0
 
+# The W1K derivative: its sources are a copy with ECO 2's patches and its
+# own, so its bench, coverage and mutants run on the patched copy, and the
+# own mutants of its changed lines run on its short cases.
+w1k_function_checks() {
+    local out=build/signoff/ci-w1k-function
+    make --no-print-directory w1k-source w1k-model >build/ci-w1k-source.log 2>&1 \
+        || { tail -n 20 build/ci-w1k-source.log; return 1; }
+    signoff run signoff/moura_pse_w1k.toml --only "$SIGNOFF_FUNCTION" --out "$out" >build/ci-w1k-function.log 2>&1
+    verdict "$out/report.json" build/ci-w1k-function.log
+}
+step w1k_function w1k_function_checks
+step w1k_mutants make --no-print-directory w1k-mutants
+step w1k_lanes make --no-print-directory w1k-lanes
+step w1k_x_check make --no-print-directory w1k-x-check
+
 # Four-state check of the control outputs after reset
 step x_check bash tb/run_x_check.sh
 

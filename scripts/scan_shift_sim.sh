@@ -123,15 +123,18 @@ EOF
 # ----------------------------------------------------------------------------
 # Build and run
 # ----------------------------------------------------------------------------
+# A derivative names its own bench and bank macro.
+bench="${SCAN_SIM_BENCH:-tb/scan_shift_tb.sv}"
+bank_macro="${SCAN_SIM_BANK_MACRO:-RM_IHPSG13_2P_512x32_c2_bm_bist}"
 srams="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps \
   -DFUNCTIONAL --top-module scan_shift_tb --Mdir "$out/obj" -j "$threads" --output-split 20000 \
   "$out/cells.v" "$out/clock_gate.v" \
   "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+  "$srams/$bank_macro.v" \
   "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-  "$netlist" tb/scan_shift_tb.sv > "$out/build.log" 2>&1 \
+  "$netlist" "$bench" > "$out/build.log" 2>&1 \
   || { grep -E '^%Error' "$out/build.log" | head -n 20; fail "the netlist does not build in Verilator"; }
 
 # shellcheck disable=SC2086

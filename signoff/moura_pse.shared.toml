@@ -1,9 +1,10 @@
 # ============================================================================
-# moura_pse.shared.toml  Macros and crossings of every release
+# moura_pse.shared.toml  Macros and crossings of releases 1.0 to 3.0
 # ============================================================================
 # Release 2.1 names a design file of its own, and an included file cannot
-# override another, so these settings stand apart from the design key.
-patience = 4
+# override another, so these settings stand apart from the design key. The
+# crossings are shared with the W1K derivative, which has macros of its own.
+include = ["signoff/moura_pse.crossings.toml"]
 
 # ============================================================================
 # Macros
@@ -13,42 +14,3 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# ============================================================================
-# Clock-domain crossings
-# ============================================================================
-# Test mode bypasses both reset synchronizers, and both resets are held high
-# while shifting, so in shift mode the raw pins reach the flops directly.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers; the resets are held high while shifting"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "core reset pin into the core and both handshake reset synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from   = ["ring_rst_n"]
-modes  = ["func"]
-reason = "ring reset pin into the ring and both handshake reset synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_core_reset_sync.held_reg"]
-reason = "the synchronized core reset is carried into the ring domain as core_ready"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["request_toggle_reg", "ack_toggle_reg", "range_error_reg", "extent_error_reg",
-          "sequence_error_reg", "taken_count_gray[*]_reg"]
-reason = "request and acknowledge toggles, sticky status bits and the Gray record count"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["shadow[*]_reg"]
-reason = "the shadow holds still from the request until the copy, which the synchronized request enables"
