@@ -866,3 +866,49 @@ Liberty files are committed under ``views/`` with the prefix
 build. The read-back check and its selftest
 (``make FLOW_RELEASE=3v0 views-selftest``, 20 damaged copies, each refused)
 pass on release 3.0's views.
+
+15. The W1K derivative
+======================
+
+The W1K derivative, ``moura_pse_w1k``, is a block of its own for an imager
+whose source strips reach 1024 pixels (block specification, section 8). Its
+views carry its own name, so they never stand in for the base engine's on a
+chip that uses both. Its ports are release 2.1's, each on the same edge in
+the same order; sign-off's frozen check confirms them against release 2.0's
+final database, whose ports release 2.1 keeps. The clocks (8.51 ns and
+50 ns), modes, resets and port budgets are those of release 1.2. Its figures
+come from run K4 and its sign-off with ``--record`` (run record of the W1K
+derivative).
+
+15.1 Record, chain and source width
+-----------------------------------
+
+The record is 164 bits and the chain 172 bits, with ``src_beats_m1`` of 7
+bits and every field above it one bit higher (interface specification,
+section 6.2). Each derivative adds 173 stages to the ring, so a host that
+drives a ring of derivatives shifts frames of ``173 * n`` edges, and a
+ring of four takes 34.6 us a frame at 20 MHz. Source strips are 8 to 1024
+pixels wide. The status field and the handshake rules are release 2.1's.
+
+15.2 Outline and pins
+---------------------
+
+The die is 3,463.68 x 786.24 um (2,723,284 um2), with the core at
+(10.08, 11.34) um. The four banks lie along the south edge, 385.37 um high,
+with the 149.76 um source channel between the even banks, and the mesh store
+in the north-west corner. The pin positions, as pin centres from the die's
+lower left corner, are given in the following table.
+
+======================= ============== ====================== ============
+Group                   Edge           Span                   Pitch
+======================= ============== ====================== ============
+``src_*``, ``clk``,     South          1,667.04 to 1,795.68   1.92 um
+``rst_n``
+``out_*``               North          1,669.44 to 1,794.24   1.92 um
+``mesh_*``, ``ring_*``  West           493.50 to 559.02       1.68 um
+``scan_*``,             East           576.66 to 608.58       1.68 um
+``test_mode``
+======================= ============== ====================== ============
+
+The nine scan chains hold 6,962 flops, the longest 827 (41.35 us a load at
+20 MHz).

@@ -1121,7 +1121,7 @@ same rules. The power grid follows section 6.4 with the banks' macro grid of
 six Metal5 strap pairs, which cross each bank's ``VDD!``, ``VSS!`` and
 ``VDDARRAY!`` pins from the bank's array edge, as on the 512x32. The spare
 grid is 26 columns at 132.4 um by 4 rows at 190.9 um, 86 clusters with the
-farthest cell 116.4 um from a cluster centre (140 um allowed, the reach of
+farthest cell 115.9 um from a cluster centre (140 um allowed, the reach of
 150 um less 10 um for legalization). The tie cells and the nine scan chains
 follow releases 1.2 to 3.0, and the clock tree is built again for the
 outline with the banks' clock pins one level above the taps.

@@ -34,7 +34,12 @@ settings:
 	@echo "export LIB_SLOW='$(LIB_SLOW)' LIB_FAST='$(LIB_FAST)' BANK_MACRO='$(BANK_MACRO)' PLATFORM_DIR='$(PLATFORM_DIR)'"
 MAKE
 ) || fail "flow/config.mk does not give the settings"
+# A caller that builds a derivative names its own macro and libraries
+caller=$(for name in LIB_SLOW LIB_TYP LIB_FAST BANK_MACRO; do
+  [ -n "${!name:-}" ] && printf 'export %s=%q\n' "$name" "${!name}"
+done)
 eval "$settings"
+eval "$caller"
 
 for corner in slow fast; do
   libs=$LIB_SLOW

@@ -29,7 +29,12 @@ settings:
 	@echo "export SDC_FLOW='$(SDC_FLOW)' SDC_ECO1_SHIFT='$(SDC_ECO1_SHIFT)' SE_INSERTION_MAX_NS='$(SE_INSERTION_MAX_NS)'"
 EOF
 ) || fail "flow/config.mk and flow/eco1.mk do not give the settings"
+# A caller that builds a derivative names its own macro and libraries
+caller=$(for name in LIB_SLOW LIB_TYP LIB_FAST BANK_MACRO; do
+  [ -n "${!name:-}" ] && printf 'export %s=%q\n' "$name" "${!name}"
+done)
 eval "$settings"
+eval "$caller"
 # Release 1.1's shift constraints unless a release names its own
 shift_sdc="${2:-$SDC_ECO1_SHIFT}"
 for sdc in "$SDC_FLOW" "$shift_sdc"; do

@@ -28,7 +28,12 @@ settings:
 	@echo "export LIB_SLOW='$(LIB_SLOW)' PLATFORM_DIR='$(PLATFORM_DIR)' RCX_RULES='$(RCX_RULES)' LOOP_SDC='$(SDC_FLOW)'"
 EOF
 ) || fail "flow/config.mk does not give the settings"
+# A caller that builds a derivative names its own macro and libraries
+caller=$(for name in LIB_SLOW LIB_TYP LIB_FAST BANK_MACRO; do
+  [ -n "${!name:-}" ] && printf 'export %s=%q\n' "$name" "${!name}"
+done)
 eval "$settings"
+eval "$caller"
 if [ -n "${2:-}" ]; then
   [ -f "$2" ] || fail "$2 does not exist"
   LOOP_SDC="$2"

@@ -582,7 +582,9 @@ once (one waited 945 s for a slot) and a peak of 38,411 MiB of memory in use
 ## Use
 
 The test command is `make ci`. It runs the model tests, the sign-off
-function checks (lock, design, bench, coverage, mutants), the four-state
+function checks (lock, design, bench, coverage, mutants) of the base engine,
+of release 2.1 and of the W1K derivative, the derivative's own mutants, its
+`LANES` 7 and 8 runs and four-state check, the base engine's four-state
 check, and the flow through global placement and scan stitching with the
 floorplan, scan and constraint checks and the early sign-off. `make place`
 builds the placed database in `build/moura_pse`, `make final` the routed one
@@ -594,15 +596,22 @@ and the GDS, `make eco1` ECO 1 on release 1.0's final database,
 (`make eco2-source` alone writes its patched sources and cases,
 `make eco2-model` runs the copy's model tests), `make release-3v0` release
 3.0 with its views and pictures in `build/moura_pse_3v0` (`FLOW_RELEASE=3v0`),
-`make views` the hand-off views of all six, and `make signoff` rebuilds
-everything, the ECOs included, and runs the whole sign-off of release 1.0,
-ECO 1, release 1.2, the grade, release 2.1 and release 3.0, each with the
-project's own scripts. Release 1.2 and then the grade are built beside
+`make release-w1k` the W1K derivative with its views and pictures in
+`build/moura_pse_w1k` (`FLOW_RELEASE=w1k`; `make w1k-source` alone writes
+its patched sources and cases, `make w1k-model` runs the copy's model tests,
+`make w1k-mutants` the mutants of its changed lines, `make w1k-lanes` its
+RTL against the model at `LANES` 7 and 8 and `make w1k-x-check` its
+four-state check), `make views` the hand-off views of all seven, and
+`make signoff` rebuilds everything, the ECOs included, and runs the whole
+sign-off of release 1.0, ECO 1, release 1.2, the grade, release 2.1, release
+3.0 and the W1K derivative, each with the project's own scripts. Release 1.2 and then the grade are built beside
 release 1.0 at 6 threads, and release 3.0 beside both from the start at 6
 threads; the grade is signed off once it exists, beside ECO 2, which is then
 built and signed off, release 1.2 beside ECO 1, and release 3.0 once its
-build and the grade's database exist. Each sign-off takes one of three slots
-(`scripts/signoff_slot.sh`), so that no more than three run at once; the
+build and the grade's database exist; the derivative is built once release
+3.0's build is done and signed off after release 3.0. Each sign-off takes one
+of three slots (`scripts/signoff_slot.sh`), and so does the derivative's
+build, so that no more than three run at once; the
 waits are logged in `build/slots/slots.log` and the peak memory in
 `build/signoff_memory.log`.
 `scripts/report_path_classes.sh DATABASE FUNC_SDC` times a final database by
@@ -631,5 +640,6 @@ IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform files in
 | `flow/`, `Makefile` | Flow stages and settings |
 | `views/` | Committed LEF and Liberty views |
 | `eco/` | Release 2.1's RTL and bench patches, and its fault patch |
-| `signoff/` | Sign-off configurations of releases 1.0, 1.1 (ECO 1), 1.2, 2.0 (the 125 MHz grade), 2.1 (ECO 2) and 3.0, and locked limits |
+| `w1k/` | The W1K derivative's RTL and bench patches and its mutant list |
+| `signoff/` | Sign-off configurations of releases 1.0, 1.1 (ECO 1), 1.2, 2.0 (the 125 MHz grade), 2.1 (ECO 2), 3.0 and the W1K derivative, and locked limits |
 | `runs/` | Run table, run records, layout picture, report excerpts |
