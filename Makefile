@@ -992,7 +992,7 @@ signoff-checks-3v0:
 SIGNOFF_OUT_W1K := build/signoff/moura_pse_w1k
 SIGNOFF_W1K_LOG := build/signoff_w1k.log
 
-signoff-checks-w1k:
+signoff-checks-w1k: $(FROZEN_START)
 	@test "$(BUILD)" = $(BUILD_W1K) || { echo "[ERROR FLOW] run as make FLOW_RELEASE=w1k signoff-checks-w1k"; exit 1; }
 	$(call signoff_checks,moura_pse_w1k,$(BUILD),$(SIGNOFF_OUT_W1K),$(LOGS)/signoff,$(SDC_SHIFT),w1k,\
 	  check scan_enable bash scripts/report_scan_enable.sh $(BUILD)/final.odb $(SDC_SHIFT); \

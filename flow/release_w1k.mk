@@ -109,3 +109,17 @@ outline-w1k: $(BUILD)/1_synth.v
 	  $(OUTLINE_W1K_DERIVED)/floorplan.json flow/outline_w1k.json
 	@grep -E "^(bank row|core_|die_|cell_area|macro_area|utilization|aspect|channel|side)" $(OUTLINE_W1K_DERIVED)/floorplan.log
 	@cat flow/outline_w1k.json
+
+# ----------------------------------------------------------------------------
+# Frozen start
+# ----------------------------------------------------------------------------
+# Release 2.0's ports and pins, whose order the derivative keeps, as a DEF
+# of the derivative's top name, since sign-off's frozen check looks for the
+# design's top in its start. Release 2.0's database is an input, not a
+# target, so that this never rebuilds it.
+FROZEN_START := $(BUILD_W1K)/frozen_start.def
+
+$(FROZEN_START): $(BUILD_125)/final.odb flow/frozen_start.py
+	@mkdir -p $(dir $@)
+	$(OPENROAD_PY) flow/frozen_start.py $(BUILD_125)/final.odb $(TECH_LEF) $(SC_LEF) $(DESIGN_NAME) $@.tmp
+	@mv $@.tmp $@

@@ -206,3 +206,46 @@ moura_pse-eco2,synth_cells,35682
 moura_pse-eco2,throughput_margin,1.03392
 moura_pse-eco2,timed_endpoints,41792
 moura_pse-eco2,wire_length_um,2.37435e+06
+moura_pse_w1k,bench_magnify_excess_stalls,0
+moura_pse_w1k,bench_multistrip_1024_cycles,8283
+moura_pse_w1k,bench_multistrip_1024_first_strip_wait,2060
+moura_pse_w1k,bench_multistrip_1024_groups,8064
+moura_pse_w1k,bench_multistrip_1024_groups_per_cycle,0.9736
+moura_pse_w1k,bench_multistrip_1024_other_excess_stalls,0
+moura_pse_w1k,bench_multistrip_1024_strip_start_stalls,0
+moura_pse_w1k,bench_multistrip_1024_strips,3
+moura_pse_w1k,bench_multistrip_cycles,4805
+moura_pse_w1k,bench_multistrip_first_strip_wait,1036
+moura_pse_w1k,bench_multistrip_groups,4672
+moura_pse_w1k,bench_multistrip_groups_per_cycle,0.9723
+moura_pse_w1k,bench_multistrip_other_excess_stalls,0
+moura_pse_w1k,bench_multistrip_strip_start_stalls,0
+moura_pse_w1k,bench_multistrip_strips,4
+moura_pse_w1k,bench_stripes_cycles,2518
+moura_pse_w1k,bench_stripes_first_strip_wait,1036
+moura_pse_w1k,bench_stripes_groups,2448
+moura_pse_w1k,bench_stripes_groups_per_cycle,0.9722
+moura_pse_w1k,bench_stripes_other_excess_stalls,0
+moura_pse_w1k,bench_stripes_strip_start_stalls,0
+moura_pse_w1k,bench_stripes_strips,2
+moura_pse_w1k,bench_workload_crossings,30
+moura_pse_w1k,bench_workload_cycles,5437
+moura_pse_w1k,bench_workload_excess_stalls,0
+moura_pse_w1k,bench_workload_groups,5376
+moura_pse_w1k,bench_workload_src_width,1024
+moura_pse_w1k,cell_area_um2,796679
+moura_pse_w1k,core_area_um2,2.62933e+06
+moura_pse_w1k,die_area_um2,2.72328e+06
+moura_pse_w1k,excepted_endpoints,21078
+moura_pse_w1k,exceptions,12
+moura_pse_w1k,groups_per_cycle,0.988781
+moura_pse_w1k,groups_per_us,116.19
+moura_pse_w1k,hold_slack_ns,0.044433
+moura_pse_w1k,max_delays_ns,58.51
+moura_pse_w1k,period_ns,8.51
+moura_pse_w1k,power_mw,30.0929
+moura_pse_w1k,setup_slack_ns,0.116605
+moura_pse_w1k,synth_cells,36025
+moura_pse_w1k,throughput_margin,1.01637
+moura_pse_w1k,timed_endpoints,42151
+moura_pse_w1k,wire_length_um,2.42519e+06

@@ -59,11 +59,14 @@ reason = "mux-D flops and chain stitching are added after synthesis; scan_out is
 # Ports and pin order of release 2.1
 # ============================================================================
 # Release 2.1 keeps release 2.0's ports and pins, so release 2.0's final
-# database stands for both.
+# database stands for both. The check looks for the design's top in its
+# start, so the start is a DEF of release 2.0's die, standard cells and
+# ports under the derivative's top name, which make writes from that
+# database (flow/frozen_start.py).
 [frozen]
-start  = "build/moura_pse_125/final.odb"
+start  = "build/moura_pse_w1k/frozen_start.def"
 keep   = ["ports", "pin_order"]
-reason = "the derivative keeps release 2.1's ports, each on the same edge in the same order; the outline and the pin positions change"
+reason = "the derivative keeps release 2.1's ports, each on the same edge in the same order; the top's name, the outline and the pin positions change"
 
 # ============================================================================
 # Committed hand-off views
