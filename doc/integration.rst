@@ -912,3 +912,82 @@ Group                   Edge           Span                   Pitch
 
 The nine scan chains hold 6,962 flops, the longest 827 (41.35 us a load at
 20 MHz).
+
+15.3 Port timing and hold
+-------------------------
+
+The external delays of release 1.2 hold unchanged at 8.51 ns. The block
+meets them with the slack of the following table, from
+``scripts/report_path_classes.sh`` on K4's final database (worst path from
+the inputs and to the outputs of each interface; slow corner for setup,
+fast corner for hold).
+
+=============================== ============ ============ ============ ============
+Interface                       Input setup  Output setup Input hold   Output hold
+=============================== ============ ============ ============ ============
+Source (``src_*``)              +2.931 ns    +3.413 ns    +0.127 ns    +0.249 ns
+Output (``out_*``)              +0.327 ns    +3.158 ns    +0.279 ns    +0.208 ns
+Mesh (``mesh_*``)               +1.982 ns    +2.851 ns    +0.106 ns    +0.213 ns
+Ring (``ring_*``), ``ring_clk`` +7.451 ns    +28.903 ns   +0.166 ns    +0.206 ns
+Scan (``scan_*``), functional   +3.386 ns    +3.714 ns    +0.096 ns    +0.115 ns
+=============================== ============ ============ ============ ============
+
+``out_ready`` into ``out_valid_reg`` is the thinnest port path, as in
+release 3.0, with +0.327 ns.
+
+15.4 Clock insertion delay
+--------------------------
+
+The tree is built by release 1.2's stage for the outline, with the banks'
+clock pins one level above the taps. The chip's tree must balance its
+interface flops to the figures of the following table, from the clock report
+on K4's extracted layout.
+
+============ ========== ============ ============ ============ ==========
+Clock        Corner     Least        Mean         Most         Skew
+============ ========== ============ ============ ============ ==========
+``clk``      slow       1.698 ns     2.082 ns     2.438 ns     0.561 ns
+``clk``      typical    1.073 ns     1.308 ns     1.528 ns     0.342 ns
+``clk``      fast       0.695 ns     0.833 ns     0.960 ns     0.192 ns
+``ring_clk`` slow       0.873 ns     1.092 ns     1.199 ns     0.234 ns
+``ring_clk`` typical    0.535 ns     0.674 ns     0.738 ns     0.146 ns
+``ring_clk`` fast       0.333 ns     0.420 ns     0.457 ns     0.090 ns
+============ ========== ============ ============ ============ ==========
+
+The mean ``clk`` insertion is 0.21 ns longer than release 1.2's at the slow
+corner, and the port registers lie within 0.282 ns of the mean (sign-off's
+limit 0.5 ns).
+
+15.5 Power and IR drop
+----------------------
+
+On the workload, which runs on 1024-pixel source strips with ``clk`` at
+8.51 ns, the derivative draws 30.09 mW at the typical corner, of which
+5.59 mW is the clock network and 4.88 mW the five macros, against 27.58,
+5.73 and 3.44 mW for release 1.2 on 512-pixel strips. The static drop of the
+block's own grid is 0.166% (1.99 mV) on VDD and 0.081% on VSS, with every
+TopMetal1 pin shape held at the ideal supply; the share of section 6 is
+unchanged. The banks' macro grid keeps six Metal5 strap pairs, which cross
+each bank's supply pins from its array edge.
+
+15.6 Scan enable, spare cells and ties
+--------------------------------------
+
+The scan enable tree is built and timed as in release 1.2: the project's
+scan enable report on K4's extracted layout gives an insertion of at most
+1.770 ns at the slow corner and +0.490 ns of hold at the SE pins at the fast
+corner. The 86 spare cell clusters keep the mix of section 11.4, in four
+rows at 190.9 um and 26 columns at 132.4 um; every standard cell lies within
+115.9 um of a cluster's centre. The derivative holds 788 tie cells.
+
+15.7 Views
+----------
+
+The derivative's views are written by ``make views`` into
+``build/moura_pse_w1k/views``, the same set as release 3.0's, named
+``moura_pse_w1k``: GDS, LEF, Liberty of the ``func`` and ``shift`` modes at
+three corners, netlists, SPEF and constraints. Its LEF and Liberty files are
+committed under ``views/`` with the prefix ``moura_pse_w1k``, and its
+sign-off configuration compares them with its build. The read-back check and
+its selftest (``make FLOW_RELEASE=w1k views-selftest``, 20 damaged copies,
+each refused) pass on the derivative's views.

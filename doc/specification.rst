@@ -1025,7 +1025,8 @@ Slack after the tree              +0.767 ns    Run K1, with the setup of 0.303 n
 
 Release 2.1's 512x32 read takes 6.898 ns with the derate and leaves
 +0.509 ns with ideal clocks at 8.0 ns. The derivative's read therefore stays
-below the trial gate of +0.15 ns with ideal clocks (section 8.5) by 22 ps,
+below the trials' gate of +0.15 ns with ideal clocks (review table,
+finding A3) by 22 ps,
 since no wire or cell on it can be repaired, and meets it once the tree
 clocks the banks early.
 

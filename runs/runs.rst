@@ -106,6 +106,24 @@ S13   c981fe5    6       1.0, ECO 1,  +0.094   0.000     +0.047  0         0    
                          and 3.0      +0.240   0.000     +0.050  0         0
                          signed off   +0.240   0.000     +0.051  0         0
                                       +0.196   0.000     +0.051  0         0                              2,945.28 x 653.94
+K0    working    6       W1K preview  +0.128   0.000     -       -         -         35,609   600,782   3,437.76 x 763.56
+      tree               on 2.1's
+                         netlist,     +0.174   0.000     +0.046
+                         placement
+                         and tree
+K1    working    6       W1K,         +0.128   0.000     -       0         -         35,952   606,718   3,443.52 x 763.56
+      tree               density
+                         0.74         -0.266   -1.372    +0.051
+K2    working    6       W1K,         +0.128   0.000     -       0         -         35,952   606,718   3,443.52 x 763.56
+      tree               density
+                         0.85         -0.080   -0.080    +0.050
+K3    working    6       W1K, delay   +0.163   0.000     +0.050  0         0         35,952   606,718   3,443.52 x 763.56
+      tree               chains out;  -0.560   -2.040    +0.030
+                         route
+K4    ef7e3c0    6       W1K, Metal5  +0.152   0.000     +0.055  0         0         35,952   606,718   3,443.52 x 763.56
+                         RC fitted;
+                         GDS, signed  +0.117   0.000     +0.044  0         0
+                         off
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -178,6 +196,15 @@ unchanged. Its sign-off with ``--record`` wrote the first record of release
 S13 is ``make signoff`` of the six releases from a clean checkout of commit
 c981fe5 (signoff_s13.rst), whose lines give 1.0, ECO 1, 1.2, the grade, 2.1
 and 3.0 in that order.
+K0 to K4 are the W1K derivative's runs at 8 threads (w1k.rst); LANES is 6
+and the cells and area are the derivative's synthesis, K0's release 2.1's.
+K0 placed release 2.1's netlist with the 1024x32 banks in the derivative's
+outline, and its lines give setup after placement repair and after the
+tree. K1 and K2 give setup after placement repair and at global route, K3
+at global route and on the extraction of its route before the ECO stage,
+which stopped (RSZ-0074), and K4 at global route and the final stage's
+figures on the extracted layout. K4's sign-off with ``--record`` wrote the
+first record of the derivative's configuration.
 S7 was ``make signoff`` of both releases from a clean checkout. Release 1.0
 passed with S6's figures, and ECO 1 failed because its sub-make rebuilt
 release 1.0's final database without the ECO stage's sizing

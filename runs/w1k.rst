@@ -84,9 +84,9 @@ with the south and north groups at four tracks (1.92 um); the west group has
 
 Before the derivative's RTL existed, run K0 placed release 2.1's netlist
 with the 1024x32 banks put in by name, in the derivative's outline at the
-stock density, to see the bank read and the band early. It gave the same
-read slack as the derivative's trials (+0.128 ns with ideal clocks,
-+0.759 ns after the tree), and its global route could not be judged: the
+stock density, to see the bank read and the band early. Its read slack was
++0.128 ns with ideal clocks and +0.759 ns after the tree (K1: +0.128 and
++0.767 ns), and its global route could not be judged: the
 stand-in's tied-off address bits formed a net without routes, which stopped
 the antenna check. K0 informed no setting other than the outline's use.
 
@@ -156,3 +156,143 @@ keep the kit's values, which lie within 16% of the fit and above it. The ECO
 stage of K3 had also stopped in ``repair_timing`` (RSZ-0074, a net whose
 global route reached one of its two loads) on the net of the worst path's
 first rebuffer cell.
+
+4. Closure
+==========
+
+K4 was routed to no violation in 13 minutes (eight passes). Its extraction
+read +0.13 ns before the ECO stage, which swapped two pins, added 28 hold
+buffers, upsized two drivers of bank address pins for the macros' input
+slew and rerouted 59 nets to no violation. The final stage reads +0.117 ns
+of setup and +0.050 ns of hold. From synthesis to views the derivative
+builds in about 40 minutes at 8 threads, of which K4's stages from global
+route on took 27.
+
+The worst setup path runs from a window staging-slot register to lane 0's
+window register (``stage_slot_even[2]_reg`` to
+``g_lane[0].u_lane.window_even[13]_reg``), with an ``sg13g2_a221oi_1``
+driving 76 fF at a slew of 1.53 ns (1.38 ns of its 9.88 ns). The ECO stage's
+repair could not buffer that net (RSZ-0075, makeBufferedNet failed for its
+driver), and no larger size of the cell is in the library. The path is met
+and was left as it is.
+
+``signoff run signoff/moura_pse_w1k.toml --record`` on K4's build with the
+working tree of commit ef7e3c0 passed 30 checks and failed frozen without
+judging it: the check looks for the design's top in its start, and release
+2.0's database has the top ``moura_pse``. ``flow/frozen_start.py`` now
+writes release 2.0's die, standard cells and ports as a DEF of the name
+``moura_pse_w1k``, which make builds before the derivative's sign-off, and
+``--only frozen`` passed on it (ports and pin order, 2 of 2). The record
+wrote the first rows of the derivative's configuration. The own scripts
+passed on K4's database: the scan shift simulation (27 s), the flow check,
+the window-advance loop report (+0.284 ns, 19 cells), the scan enable report
+(insertion 1.770 ns within 5.0 ns, hold +0.490 ns at the SE pins), the spare
+report (8 checks), the power split (the classes account for the whole
+30.093 mW), the path class report, the four-state check on the final
+netlist, the area report and the clock reports of both modes. The path
+class report first failed on the derivative: it read flow/config.mk's
+512x32 bank, as did the window-loop and scan enable reports, and all three
+now take the bank macro and libraries from their caller.
+
+5. Against R2 and F1
+====================
+
+The following table gives the derivative beside release 1.2 (R2, the same
+clock) and release 3.0 (F1, 8.0 ns). Sign-off figures are those of each
+release's record, the area classes ``flow/report_area.py``, the skew the
+clock report at the registers, and the density the standard cells against
+the free rows of each final database.
+
+=========================================== ================= ================= =================
+Figure                                      R2 (1.2)          F1 (3.0)          K4 (W1K)
+=========================================== ================= ================= =================
+Die                                         2,504,598 um2     2,006,476 um2     2,723,284 um2
+Core                                        2,414,676 um2     1,926,036 um2     2,629,334 um2
+Macros                                      652,089 um2       652,089 um2       1,106,158 um2
+Utilization of the core (cells without      59.65%            74.68%            72.37%
+filler and macros)
+Standard-cell density of the rows           45.79%            63.79%            54.32%
+Standard cells without filler               788,273 um2       786,292 um2       796,679 um2
+  synthesized cells left as they were       258,284           256,808           260,151
+  scan flop swap                            435,383           433,796           439,829
+  placement buffering                       28,488            28,531            28,052
+  clock tree and gates                      28,194            26,233            26,015
+  scan enable tree                          10,277            10,211            10,331
+  spare cells                               11,975            10,538            13,731
+  tie cells                                 5,871             5,654             5,719
+  hold buffers                              2,727             2,368             2,401
+  timing repair, fanout and port buffers,   7,074             12,153            10,451
+  resizing and diodes
+Routed wire                                 2,365 mm          2,246 mm          2,425 mm
+  Metal2 / Metal3 / Metal4 / Metal5, mm     653 / 971 /       588 / 874 /       578 / 888 /
+                                            247 / 494         251 / 533         280 / 679
+Workload power                              27.58 mW          28.50 mW          30.09 mW
+  of it clock network                       5.73 mW           5.74 mW           5.59 mW
+  of it macros                              3.44 mW (12.5%)   3.50 mW (12.3%)   4.88 mW (16.2%)
+Static IR drop                              0.076%            0.059%            0.166%
+Setup, slow                                 +0.232 ns         +0.182 ns         +0.117 ns
+Hold, fast                                  +0.064 ns         +0.048 ns         +0.044 ns
+Bank read class, ideal clocks, placement    +1.019 ns         +0.509 ns         +0.128 ns
+``clk`` insertion, mean, slow               1.875 ns          1.857 ns          2.082 ns
+``clk`` skew at the registers, slow / fast  0.452 / 0.157 ns  0.453 / 0.172 ns  0.561 / 0.192 ns
+=========================================== ================= ================= =================
+
+The macros draw 1.44 mW more than the 512x32 banks, and the clock network
+0.14 mW less than R2's. The tree's mean insertion is 0.21 ns longer than
+R2's at the slow corner and its registers spread 0.11 ns more. By level
+(``make clock-levels``), most of the spread comes at the trunk and leaf
+levels (0.434 and 0.557 ns, against the taps' 0.227 ns), since the band is
+498 um longer than release 3.0's and 56 um lower. The banks' clock pins
+arrive 0.76 to 0.82 ns before their capture registers at the slow corner. The IR drop is larger, from the macros' higher current through the
+same six strap pairs of each bank, and stays far within 3%.
+
+The thinnest margins, from the derivative's sign-off reports, are given in
+the following table. A margin within 2% of its limit has its cause named.
+
+=================================== ============================ =============== ===================================================
+Figure                              Value                        Limit           Cause
+=================================== ============================ =============== ===================================================
+Setup, slow                         +0.117 ns (1.4% of 8.25 ns)  0               A weak ``a221oi_1`` into 76 fF (section 4)
+Hold, fast                          +0.044 ns                    0               Scan data into a window word register
+Throughput margin                   1.016                        At least 1.0    The first strip's fill of 2,060 cycles in a run of
+                                                                                 5,437
+Die area                            2,723,284 um2 (1.3% under)   2,760,000 um2   The outline rule at 65%
+Fanout                              8                            8               Liberty's limit, which repair works to
+Capacitance                         267.2 fF                     300 fF          A placement buffer
+Bank input slew, slow               0.464 ns                     0.595 ns        A bank read address pin
+Register clock pin slew, typical    112.5 ps                     150 ps
+Power and clock power               30.09 and 5.59 mW            32.0, 10.0 mW
+=================================== ============================ =============== ===================================================
+
+6. Open items and weaknesses
+============================
+
+- The bank read meets the trial gate of +0.15 ns with ideal clocks by none
+  of its margin: it reads +0.128 ns in every trial, since its slack is the
+  macro's access and the capture flop's setup alone. It was judged after the
+  tree (+0.767 ns) and on the final database (+0.785 ns).
+- The placement density and the chain limit were each set from one trial's
+  report, and no other value was run. The Metal5 fit was made once, on K3's
+  route, and is applied to global route's estimate only; placement and the
+  tree keep the kit's average wire values.
+- The final setup path's weak driver was not sized or buffered by hand.
+- The saturation branch of the raw position at 2^25 is never reached by the
+  bench.
+- The equivalence of the final netlist with the RTL rests on random
+  simulation for 71 of 22,548 compare points (lane sum registers), with no
+  difference in 64 runs of 20,000 cycles; the synthesized netlist against
+  the final one is a full proof.
+- The 1024x32 banks are black boxes in LVS, as the 512x32 are.
+- The bench's W1 check takes an 8-cycle floor between the completion of
+  row 15 and the first output beat from the read and lane stages; the RTL
+  shows 15. With the 7-bit timeout the workload still gave no excess stall,
+  so only that check and the own mutant catch review finding W1.
+
+7. Release
+==========
+
+``signoff run signoff/moura_pse_w1k.toml --release`` on K4's build at
+commit 5d468a0 ended SIGNOFF PASS with nothing pending, 32 checks passed,
+with the figures of K4's record (``runs/release_w1k_1_0.rst``). W1K release
+1.0 is that commit with K4's layout. The views' read-back check and its
+selftest (20 damaged copies, each refused) passed on K4's views.

@@ -8,7 +8,9 @@ distortion mesh with six bilinear lanes, and is hardened flat as the level
 speed grade of the same netlist: 35,667 logic cells from
 synthesis, four two-port 512x32 line-buffer banks and one single-port 256x32
 mesh store, in a die of 3,312.96 x 756.00 um, and in a die of
-2,965.44 x 676.62 um as release 3.0.
+2,965.44 x 676.62 um as release 3.0. Its W1K derivative, the level
+`moura_pse_w1k`, takes source strips up to 1024 pixels on four two-port
+1024x32 banks at 117.5 MHz in a die of 3,463.68 x 786.24 um.
 
 ![Routed layout, run S6](runs/moura_pse_final.png)
 
@@ -278,13 +280,76 @@ project's own scripts on F1's database.
 | Ports, edges, order | release 2.1's | - | unchanged (frozen check) |
 | DRC, LVS, antennas | clean | clean | clean |
 
+## The W1K derivative
+
+The W1K derivative, `moura_pse_w1k`, is release 2.1's function for a
+second imager whose source strips reach 1024 pixels: four two-port
+1024x32 banks in place of the 512x32 ones, a 7-bit `src_beats_m1` and a
+172-bit chain (173 ring stages an engine), at 8.51 ns in an outline derived
+from 65% starting utilization at 4.5:1 (specification, section 8; interface
+specification, section 6). Its sources are release 2.1's with
+`w1k/w1k_rtl.patch` and `w1k/w1k_bench.patch` applied to a copy by
+`make w1k-source`, so nothing under `rtl/`, `tb/`, `model/`, `tests/` or
+`eco/` changed. Its settings are in `flow/release_w1k.mk` over release 1.2's
+(the grade's repair margins, density 0.85, delay chains taken out after
+setup repair at global route, and Metal5's wire RC fitted to the
+extraction), which releases 1.0 to 3.0 never read. Four trials (K1 to K4)
+and a preview on release 2.1's netlist (K0) led to the build of run K4; the
+derivation, the floorplan decisions, each trial and the comparison with R2
+and F1 are in `runs/w1k.rst`, and the integration notes give what differs
+for the integrator (section 15).
+
+![W1K derivative, run K4: the upper clock tree (one colour) and the nets of the 40 worst setup paths (another)](runs/moura_pse_w1k.png)
+
+![W1K derivative, run K4: routing congestion of the global route](runs/congestion_w1k.png)
+
+The following table gives the targets against release 1.2 (R2, the same
+clock) and release 3.0 (F1). The derivative's sign-off figures are those of
+`signoff run signoff/moura_pse_w1k.toml --record` on K4's build with the
+working tree of commit ef7e3c0 (30 checks passed; frozen failed there and
+passes since, see below), the rest from the project's own scripts on K4's database.
+
+| Target | Requirement | Release 1.2 (R2) | Release 3.0 (F1) | W1K (K4) |
+|---|---|---|---|---|
+| Source strip width | up to 1024 pixels on the workload | 512 | 512 | 1024 |
+| Die area | at most 2,760,000 um2 | 2,504,598 um2 | 2,006,476 um2 | 2,723,284 um2 |
+| Functional setup, slow | not below zero | +0.232 ns (8.51 ns) | +0.182 ns (8.0 ns) | +0.117 ns (8.51 ns) |
+| Hold, func and shift, fast | not below zero | +0.064 ns | +0.048 ns | +0.044 ns |
+| Shift setup at 20 MHz | not below zero | +25.284 ns | +25.582 ns | +25.217 ns |
+| Bank read class, slow, ideal clocks after placement | reported | +1.019 ns | +0.509 ns (8.0 ns) | +0.128 ns (+0.785 ns on the final database) |
+| Workload power | at most 32.0 mW | 27.58 mW | 28.50 mW (8.0 ns) | 30.09 mW |
+| Clock network power | at most 10.0 mW | 5.73 mW | 5.74 mW | 5.59 mW |
+| Macro power | reported | 3.44 mW | 3.50 mW | 4.88 mW |
+| Static IR drop | 3% per rail | 0.076% (0.91 mV) | 0.059% (0.71 mV) | 0.166% (1.99 mV) |
+| Excess stalls on the workload | none | 0 | 0 | 0 |
+| Throughput margin | at least 1.0 | 1.034 | 1.034 | 1.016 |
+| Groups per microsecond | reported | 114.8 | 122.1 | 116.2 |
+| Routed wire | reported | 2,365 mm | 2,246 mm | 2,425 mm |
+| `clk` skew at the registers, slow | reported | 0.452 ns | 0.453 ns | 0.561 ns |
+| Ports, edges, order | release 2.1's | - | unchanged | unchanged (frozen check) |
+| DRC, LVS, antennas | clean | clean | clean | clean |
+
+The frozen check of the record run failed without judging: it looks for
+the design's top, `moura_pse_w1k`, in its start, release 2.0's database,
+whose top is `moura_pse`. The start is now a DEF of release 2.0's die,
+standard cells and ports under the derivative's name, which
+`flow/frozen_start.py` writes before the derivative's sign-off, and the
+check passes on ports and pin order. Three margins lie within 2% of their
+limit: setup (+0.117 ns of 8.25 ns), a weak `sg13g2_a221oi_1` in the path
+from a window staging slot to lane 0's window register, driving 76 fF,
+which the ECO stage's repair could not buffer (RSZ-0075); the throughput
+margin (1.016 against 1.0), since the first strip's fill of 16 rows of 128
+beats (2,060 cycles) is a larger share of the workload's 5,437 cycles; and
+the die (1.3% under the goal), which the outline rule sets.
+
 ## Hand-off views
 
 `make views` writes the views of release 1.0 from the final database into
 `build/moura_pse/views`, those of release 1.1 from the ECO's database into
 `build/moura_pse_eco1/views`, those of releases 1.2, 2.0, 2.1 and 3.0 into
 `build/moura_pse_1v2/views`, `build/moura_pse_125/views`,
-`build/moura_pse_eco2/views` and `build/moura_pse_3v0/views`. It reads each set back, failing on a missing
+`build/moura_pse_eco2/views` and `build/moura_pse_3v0/views`, and those of the
+W1K derivative into `build/moura_pse_w1k/views`. It reads each set back, failing on a missing
 port, a pin off its edge or layer, a supply pin off the TopMetal1 straps, any
 shape on TopMetal2, a layout stream cut short, a corner mix-up, a shift model
 without its scan arcs or a constraint name that matches nothing.
@@ -295,7 +360,9 @@ without its scan arcs or a constraint name that matches nothing.
 `FLOW_RELEASE=125 SELFTEST_BUILD=build/moura_pse_eco2` on twenty of release
 2.1's (all twenty failed as expected on E2's views), and as
 `make FLOW_RELEASE=3v0 views-selftest` on twenty of release 3.0's (all
-twenty failed as expected on F1's views). The integrator receives
+twenty failed as expected on F1's views), and as
+`make FLOW_RELEASE=w1k views-selftest` on twenty of the W1K derivative's
+(all twenty failed as expected on K4's views). The integrator receives
 the GDS, the LEF abstract, Liberty at the slow, typical and fast corners (for
 releases 1.1 to 3.0, of both the `func` and `shift` modes), the final
 netlist with and without supply pins, SPEF at the three corners and the
@@ -304,7 +371,8 @@ committed under `views/`, release 1.0's from run S6's build, release 1.1's
 with the prefix `moura_pse_1v1`, release 1.2's with the prefix
 `moura_pse_1v2` from R2's build, release 2.0's with `moura_pse_125` from
 G2's, release 2.1's with `moura_pse_2v1` from E2's (its LEF equals
-release 2.0's) and release 3.0's with `moura_pse_3v0` from F1's, and
+release 2.0's), release 3.0's with `moura_pse_3v0` from F1's and the W1K
+derivative's with `moura_pse_w1k` from K4's, and
 sign-off compares them with every build.
 The integration notes (`doc/integration.rst`) give the pins, the supply
 straps, the port budgets, the clocks and resets, the scan chains, what
@@ -457,6 +525,33 @@ Open, and stated where it matters:
 - The strip-start wait delays the first output of a strip that begins
   without a lead of the writer by up to 16 row times (1036 cycles for a
   512-pixel strip).
+- The W1K derivative's bank read stays below the trial gate of +0.15 ns
+  with ideal clocks: it reads +0.128 ns after placement in every trial,
+  since its slack is the 1024x32 macro's access and the capture flop's
+  setup at zero clock slew, and the tree's early bank clock takes it to
+  +0.785 ns on the final database. The trials were judged on the other
+  classes (`runs/w1k.rst`, section 3).
+- The derivative's placement density (0.85) and delay-chain limit were
+  each set from one trial's report, and no other value was run. Its Metal5
+  wire RC was fitted once, on K3's route, and serves global route's
+  estimate only; placement and the tree keep the kit's average values.
+  Releases 1.0 to 3.0 keep the kit's Metal5 value, which lies at about half
+  of what their own extraction gives (F1: 0.086 against 0.172 fF/um).
+- The derivative's worst setup path (+0.117 ns) has a weak `a221oi_1`
+  driving 76 fF that the ECO stage's repair could not buffer; it was not
+  sized or buffered by hand. Its `clk` skew at the slow corner is 0.561 ns,
+  0.11 ns more than release 1.2's, from the longer, lower band.
+- The derivative's frozen check compares against a DEF of release 2.0's
+  ports under the derivative's top name (`flow/frozen_start.py`), since the
+  check looks for the design's top in its start; the record run failed that
+  check without judging it before the DEF was made.
+- The derivative's bench does not reach the raw position's saturation at
+  2^25 (no case steps past 2,048 pixels); its own mutant that moves the
+  saturation back to 2^24 is killed by another case. With review finding
+  W1's 7-bit timeout the workload still gave no excess stall, so only the
+  bench's fill check and the own mutant catch that fault.
+- The derivative's RTL equivalence rests on random simulation for 71 of
+  22,548 compare points (lane sums), as release 2.1's does.
 
 ## Release 1.0
 
@@ -578,6 +673,24 @@ release 2.1 and release 3.0` in 146 minutes: all six SIGNOFF PASS (31, 32,
 for byte S6's, C1's, R2's, G2's, E2's and F1's, at most three sign-offs at
 once (one waited 945 s for a slot) and a peak of 38,411 MiB of memory in use
 (`runs/signoff_s13.rst`).
+
+## W1K release 1.0
+
+W1K release 1.0 is the derivative for source strips up to 1024 pixels:
+commit 5d468a0 with the layout of run K4. `signoff run
+signoff/moura_pse_w1k.toml --release` on K4's build at that commit ended
+SIGNOFF PASS with nothing pending, 32 checks passed
+(`runs/release_w1k_1_0.rst`); the kit's extra DRC rules, left out of a
+release of this size, passed on the same layout in K4's sign-off with
+`--record`. It meets 8.51 ns with +0.117 ns of setup and +0.044 ns of hold,
+draws 30.09 mW on the workload on 1024-pixel strips (clock 5.59 mW, macros
+4.88 mW), and takes 2,723,284 um2 of die against the goal of
+2,760,000 um2. Its views are those of `build/moura_pse_w1k/views`, with the
+committed LEF and Liberty files under `views/` named `moura_pse_w1k*`; the
+read-back check passed on them and `make FLOW_RELEASE=w1k views-selftest`
+refused all twenty damaged copies. The integration notes give what differs
+for the integrator (section 15). CI (`.ci/run` on a clean clone of commit
+010f954 with an empty HOME) passed its 13 steps in 15.3 minutes.
 
 ## Use
 
