@@ -16,8 +16,8 @@ build/signoff/w1k-release`` on the build of run K4, with the repository at
 commit 5d468a0. The record it compared against was written by K4's
 sign-off with ``--record`` and committed in 5d468a0, together with the
 frozen check's start (``flow/frozen_start.py``), and the pending list was
-empty. The run took 19 minutes at eight jobs, beside the first part of run
-S14 and a CI run.
+empty. The run took 19 minutes at eight jobs, beside a first attempt of
+run S14, which was later cut off with its machine, and a CI run.
 
 2. Results
 ==========

@@ -124,6 +124,13 @@ K4    ef7e3c0    6       W1K, Metal5  +0.152   0.000     +0.055  0         0    
                          RC fitted;
                          GDS, signed  +0.117   0.000     +0.044  0         0
                          off
+S14   72f83cf    6       1.0, ECO 1,  +0.094   0.000     +0.047  0         0         35,667   600,889   3,292.80 x 733.32
+                         1.2, 125     +0.077   0.000     +0.046  n/a       0
+                         MHz, 2.1,    +0.231   0.000     +0.051  0         0
+                         3.0 and W1K  +0.240   0.000     +0.050  0         0
+                         signed off   +0.240   0.000     +0.051  0         0
+                                      +0.196   0.000     +0.051  0         0                              2,945.28 x 653.94
+                                      +0.117   0.000     +0.044  0         0         35,952   606,718   3,443.52 x 763.56
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -205,6 +212,10 @@ at global route and on the extraction of its route before the ECO stage,
 which stopped (RSZ-0074), and K4 at global route and the final stage's
 figures on the extracted layout. K4's sign-off with ``--record`` wrote the
 first record of the derivative's configuration.
+S14 is ``make signoff`` of the seven releases from a clean checkout of
+commit 72f83cf (signoff_s14.rst), whose lines give 1.0, ECO 1, 1.2, the
+grade, 2.1, 3.0 and the W1K derivative in that order; the last line's cells
+and area are the derivative's synthesis.
 S7 was ``make signoff`` of both releases from a clean checkout. Release 1.0
 passed with S6's figures, and ECO 1 failed because its sub-make rebuilt
 release 1.0's final database without the ECO stage's sizing

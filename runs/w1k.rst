@@ -296,3 +296,8 @@ commit 5d468a0 ended SIGNOFF PASS with nothing pending, 32 checks passed,
 with the figures of K4's record (``runs/release_w1k_1_0.rst``). W1K release
 1.0 is that commit with K4's layout. The views' read-back check and its
 selftest (20 damaged copies, each refused) passed on K4's views.
+
+Run S14, ``make signoff`` from a clean checkout of commit 72f83cf, rebuilt
+the derivative's final database byte for byte K4's (MD5 9d7d1940) beside
+releases 1.0 to 3.0, each byte for byte its earlier run, and ended SIGNOFF
+PASS for all seven with their own scripts (``runs/signoff_s14.rst``).

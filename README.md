@@ -552,6 +552,13 @@ Open, and stated where it matters:
   bench's fill check and the own mutant catch that fault.
 - The derivative's RTL equivalence rests on random simulation for 71 of
   22,548 compare points (lane sums), as release 2.1's does.
+- `make signoff` took 307 minutes in S14 against the 230 planned: each
+  sign-off ran 69 to 83 minutes on that machine, the DRC check's extra
+  rules setting the length, and ECO 1's sign-off waited 4,505 s for a slot,
+  since `scripts/signoff_slot.sh` gives a freed slot to whichever waiting
+  sign-off polls first, not to the longest waiting. A queue in arrival
+  order was not written. The run must be started within a session's first
+  hour.
 
 ## Release 1.0
 
@@ -689,8 +696,17 @@ draws 30.09 mW on the workload on 1024-pixel strips (clock 5.59 mW, macros
 committed LEF and Liberty files under `views/` named `moura_pse_w1k*`; the
 read-back check passed on them and `make FLOW_RELEASE=w1k views-selftest`
 refused all twenty damaged copies. The integration notes give what differs
-for the integrator (section 15). CI (`.ci/run` on a clean clone of commit
-010f954 with an empty HOME) passed its 13 steps in 15.3 minutes.
+for the integrator (section 15). CI (`.ci/run` on a clean clone with an
+empty HOME) passed its 13 steps on commit 010f954 in 15.3 minutes and on
+commit 72f83cf in 20.3 minutes, and again on 72f83cf in 34 minutes on a
+new machine beside run S14.
+Run S14, `make signoff` from a clean checkout of commit 72f83cf on that new
+machine, ended `make signoff: PASS for release 1.0, ECO 1, release 1.2, the
+125 MHz grade, release 2.1, release 3.0 and W1K release 1.0` in 307
+minutes: all seven SIGNOFF PASS (31 checks for release 1.0, 32 for each of
+the others), every own script passing, final databases byte for byte S6's,
+C1's, R2's, G2's, E2's, F1's and K4's, at most three sign-offs at once and
+a peak of 38,286 MiB of memory in use (`runs/signoff_s14.rst`).
 
 ## Use
 
