@@ -215,12 +215,15 @@ The host sends, for each strip, one record with ``new_strip`` at 1 and then one
 record with ``new_strip`` at 0 for each further area, in order of output rows.
 The areas of a strip must cover its output rows. An area that reaches past the
 end of its strip is cut at the end. When the generator reaches the end of an
-area and the held record starts a new strip, the current area continues to the
-end of the strip and the sticky status bit ``sequence_error`` is set. The
-record that started the new strip is then adopted as usual at the end of the
-current strip. When no strip is active and the held record has ``new_strip``
-at 0, the record is discarded and ``sequence_error`` is set. This also applies
-to area records sent after the last strip has ended.
+area and the held record starts a new strip, or such a record arrives while
+the generator waits there, the current area continues to the end of the strip
+and the sticky status bit ``sequence_error`` is set. The record that started
+the new strip is then adopted as usual at the end of the current strip. When
+no strip is active and the held record has ``new_strip`` at 0, the record is
+discarded and ``sequence_error`` is set. This also applies to area records
+sent after the last strip has ended. An area record beyond the areas that
+cover the current strip is discarded when that strip ends, and
+``sequence_error`` is set.
 
 A configuration that breaks a rule stated with "must" in this document or in
 the block specification (an output width that is not a multiple of 8, a mesh
@@ -253,6 +256,12 @@ The bits of the ``clk`` domain pass through two-stage synchronizers, so they
 reach the chain two to three ``ring_clk`` edges after they change. Because the
 core copies a record three ``clk`` cycles after it acknowledges it,
 ``taken_count`` can change one ``ring_clk`` edge after ``pending`` falls.
+
+``range_error`` and ``extent_error`` are set before any pixel of the group
+that causes them leaves the block. ``sequence_error`` is set when the
+generator discards a record or continues an area past its end (section 3.4),
+before any pixel of a group that the generator makes from then on leaves the
+block.
 
 The sticky bits of the ``clk`` domain and ``taken_count`` are cleared by the
 core reset, and ``overrun`` by the ring reset. The clamps behind
@@ -349,8 +358,15 @@ A core reset alone stops the engine at once. ``src_ready``, ``mesh_ready`` and
 ``out_valid`` are low from the assertion of ``rst_n`` through the second
 ``clk`` edge after its release, so no port accepts a transfer while the logic
 behind it is in reset. ``src_ready`` and ``mesh_ready`` rise at the third edge
-after the release, or at the fourth where the release falls close to an edge,
-and a transfer can take place at the next edge.
+after the release, or at the fourth where the release falls within the reset
+synchronizer's resolution window of an edge, and a transfer can take place at
+the next edge. The window runs from the recovery time of the synchronizer's
+first flop (``sg13g2_sdfrbpq_1``) before the clock's arrival at that flop to
+its removal time after it, at most 0.40 and 0.03 ns at the slow corner for
+slews up to 0.5 ns, and the clock arrives there at most 2.44 ns after its edge
+at the pin in run K4 and 2.18 ns in run F1. A release at least 3 ns from a
+rising edge of ``clk`` is outside that window. In releases 1.0 and 1.1, whose
+clock arrives up to 3.17 ns after the edge in run S6, the bound is 4 ns.
 
 Source beats and mesh entries taken before the reset are discarded, and an
 output beat that was waiting for ``out_ready`` is dropped. The line buffer and
@@ -433,10 +449,10 @@ mesh store, at most one entry a cycle. Entry ``e`` may be written only while
 ``e`` minus the generator's mesh retire entry, taken as a signed 16-bit
 difference, is below 256. The retire entry is the first entry of the lowest
 mesh row that the generator still needs, and it moves to the next strip's first
-entry once the generator has read the last entry of a strip. The difference is
-signed because the retire entry can then lie above entries of the strip that
-the DMA has not yet written. The generator reads an entry only after it has
-been written.
+entry once the generator has read the last control points that a strip uses.
+The difference is signed because the retire entry can then lie above entries
+of the strip that the DMA has not yet written. The generator reads an entry
+only after it has been written.
 
 In a cycle in which the generator reads and the DMA port writes, the
 generator's read goes first and the write waits a cycle. The two never address
@@ -492,9 +508,9 @@ in both cases. The host tells the two apart by ``taken_count``, which has
 advanced by one if the record was copied, and sends the record again if it has
 not. Both resets together cancel the update and leave ``taken_count`` at 0.
 
-``ring_update`` should be low at the edges around a reset assertion, because
-the shadow has no reset and could take the chain's value while the chain is
-being cleared.
+``ring_update`` should be low at the last ``ring_clk`` edge before a reset
+assertion and at the first edge after it, because the shadow has no reset and
+could take the chain's value while the chain is being cleared.
 
 6. W1K derivative
 =================

@@ -46,9 +46,11 @@ each row per cycle. At each source-row crossing at most five stall cycles are
 added. These figures hold with the source stream and the output stream always
 ready, the mesh loaded ahead, and output rows of at least 64 pixels (72 at
 ``LANES`` 6 and 112 at ``LANES`` 7, the smallest legal widths from 64 up).
-They hold from the first group of a strip, which waits until the line buffer
-has filled (section 3.4), so that group can come up to 16 row times after
-the strip's record.
+They hold from the first group of a strip. A strip that follows another needs
+no wait where the writer can run ahead of the reader. Otherwise its first
+group waits until the line buffer has filled, and it can come up to 16 row
+times and the pipeline after the writer takes the strip's first beat
+(section 3.4).
 
 2. Function
 ===========
@@ -314,12 +316,23 @@ coming.
 
 The wait then costs the fill of 16 rows, 16 times ``src_beats`` cycles at one
 beat a cycle plus about 12 cycles of pipeline, which is 1036 cycles for a
-512-pixel strip. With the source stream always ready, the writer fills the
-first rows of the next strip while the reader finishes the current one, so a
-strip that follows another needs no wait. Its first group then follows the
+512-pixel strip. Where a strip's first group lies in the strip's first four
+rows, ``R`` is the strip's first row, so the group comes at most that long
+after the writer takes the strip's first beat. Where the rows stop coming
+before the writer's limit, the group comes 127 cycles and the pipeline after
+the last completed row. A first group deeper in the strip also waits for the
+rows below ``R``.
+
+A strip that follows another needs no wait where the writer can run ahead of
+the reader, because the writer then fills the first rows of the next strip
+while the reader finishes the current one. Its first group then follows the
 last group of the strip before it within the five stall cycles of a
 crossing, and the throughput target holds across strips as well as within
-one (section 7.3).
+one (section 7.3). Where the writer cannot run ahead, the strip waits for the
+fill as a first strip does. At ``LANES`` 8 and a scale of 1:1, for example,
+the reader takes a beat a cycle as the writer does, so the writer cannot gain
+on it, and source rows at the end of a strip that no group reads leave the
+next strip without a lead.
 
 3.5 Lanes and output
 --------------------

@@ -56,8 +56,10 @@ The two figures that the requirements ask for are these.
   cycle (4032 in 4127 cycles) against a target of one group a cycle plus five
   stall cycles at each of its 47 crossings, a margin of 1.034. Four strips
   back to back give 0.972 (margin 1.041), and a strip that follows another
-  starts within the five stall cycles of a crossing (specification,
-  section 7.3).
+  starts within the five stall cycles of a crossing where the writer can run
+  ahead of the reader, as it does here at `LANES = 6`, and otherwise waits
+  for the line buffer to fill, up to 16 row times and the pipeline after the
+  writer takes its first beat (specification, sections 3.4 and 7.3).
 
 ## ECO 1 and release 1.1
 
