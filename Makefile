@@ -9,6 +9,7 @@ include flow/config.mk
 include flow/eco1.mk
 include flow/eco2.mk
 include flow/w1k.mk
+include flow/repair.mk
 
 # Release 1.2 is built by the same rules, with its own settings and build
 # folder, when FLOW_RELEASE=1v2 is given.
@@ -36,6 +37,16 @@ include flow/release_125.mk
 include flow/release_3v0.mk
 endif
 
+# Release 3.1 is release 3.0's flow and outline on the repaired sources,
+# with the settings of flow/release_3v1.mk over those of release 3.0, when
+# FLOW_RELEASE=3v1 is given.
+ifeq ($(FLOW_RELEASE),3v1)
+include flow/release_1v2.mk
+include flow/release_125.mk
+include flow/release_3v0.mk
+include flow/release_3v1.mk
+endif
+
 # The W1K derivative is release 2.1's function on 1024x32 banks, a top of
 # its own, built with release 1.2's flow and the settings of
 # flow/release_w1k.mk, when FLOW_RELEASE=w1k is given. Its top is named
@@ -46,8 +57,9 @@ include flow/release_1v2.mk
 include flow/release_w1k.mk
 endif
 
-NUM_THREADS ?= 8
-BUILD       ?= build/$(DESIGN_NAME)
+NUM_THREADS    ?= 8
+BUILD          ?= build/$(DESIGN_NAME)
+SIGNOFF_CONFIG ?= $(DESIGN_NAME)
 STAMPS      := $(BUILD)/stamps
 LOGS        := $(BUILD)/logs
 CHECKS      := $(BUILD)/checks
@@ -80,7 +92,7 @@ finish   = mv $@.tmp $@
         views-1v0 views-eco1 eco1-except views-1v2 release-1v2 release-views signoff-checks-1v2 \
         release-picture release-125 release-picture-125 views-125 signoff-checks-125 \
         release-3v0 views-3v0 signoff-checks-3v0 congestion-picture floorplan-row-selftest \
-        release-w1k views-w1k signoff-checks-w1k \
+        release-w1k views-w1k signoff-checks-w1k release-3v1 views-3v1 signoff-checks-3v1 pins-selftest \
         window-registers-selftest eco2-source eco2-model eco2-synth eco2-build eco2 eco2-target eco2-views views-eco2 signoff-checks-eco2
 all: place
 FORCE:
@@ -379,6 +391,19 @@ release-3v0: eco2-source
 	$(MAKE_3V0) release-views release-picture-125 congestion-picture
 
 views-3v0: release-3v0
+
+# ----------------------------------------------------------------------------
+# Release 3.1
+# ----------------------------------------------------------------------------
+# Release 3.0's flow on the repaired sources in its own build folder, with
+# the settings of flow/release_3v1.mk. The sources are the copy that make
+# repair-source writes.
+MAKE_3V1 := $(MAKE) --no-print-directory FLOW_RELEASE=3v1
+
+release-3v1: repair-source
+	$(MAKE_3V1) release-views release-picture-125 congestion-picture
+
+views-3v1: release-3v1
 
 # Congestion map of the global route, with the route run again in the
 # picture's session
@@ -781,11 +806,12 @@ pin-report:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Sign-off reads the default build folders, so the whole flow is rebuilt
-# there from synthesis on, the ECOs included. Release 1.0 is signed off
-# first, then ECO 1 is run on its final database and signed off in turn.
-# Every check runs, and the target fails after the last one if any of them
-# failed.
+# make signoff builds the two delivered layouts, release 3.1 and W1K release
+# 1.1, from synthesis on and signs each off with the project's own checks.
+# The grade's floorplan, whose ports and pin order both keep, is built first
+# as their frozen start. Every check runs, and the target fails after the
+# last one if any of them failed. The per-release targets below also sign
+# off the earlier releases where their build folders exist.
 SIGNOFF_OUT      := build/signoff/$(DESIGN_NAME)
 SIGNOFF_LOG      := $(LOGS)/signoff
 ECO1_SIGNOFF_OUT := build/signoff/$(DESIGN_NAME)-eco1
@@ -795,83 +821,36 @@ SIGNOFF_1V2_LOG  := build/signoff_1v2.log
 SIGNOFF_OUT_125  := build/signoff/$(DESIGN_NAME)-125
 SIGNOFF_125_LOG  := build/signoff_125.log
 
-# Release 1.2 and the 125 MHz grade are built one after the other beside
-# release 1.0 from the start (6 threads beside release 1.0's 8), and release
-# 3.0 beside both from the start (6 threads). Once the grade's database, the
-# frozen start of both, exists, the grade is signed off while ECO 2 is
-# built, and ECO 2 is signed off after the grade. Release 1.2 is signed off
-# beside ECO 1 once ECO 1's database, its frozen start, exists. Release 3.0
-# is signed off once its own build and the grade's database, its frozen
-# start for ports and pin order, exist. The W1K derivative is built once
-# release 3.0's build is done and signed off after release 3.0. Each
-# sign-off takes one of three slots (scripts/signoff_slot.sh) and waits
-# while all three are held: a fourth beside three ran the 48 GB machine out
-# of memory (run S11). The derivative's build holds a slot as well, so that
-# it never runs beside three sign-offs. The
-# waits are logged in build/slots/slots.log and the peak memory in use in
-# build/signoff_memory.log.
-STATUS_FILES := build/release_1v2.status build/release_125.status build/signoff_125.status \
-                build/release_eco2.status build/signoff_eco2.status build/release_3v0.status \
-                build/signoff_3v0.status build/release_w1k.status build/signoff_w1k.status
-SIGNOFF_SLOTS := 3
-slot           = bash scripts/signoff_slot.sh build/slots $(SIGNOFF_SLOTS) $(1)
+# The derivative is built and signed off at 8 threads beside release 3.1
+# at 6. Two sign-offs at once stay well within the 48 GB machine (run S14
+# had three). The peak memory in use is logged in build/signoff_memory.log.
+STATUS_FILES := build/release_w1k.status build/signoff_w1k.status
 
 signoff:
 	@test "$(BUILD)" = build/$(DESIGN_NAME) || { echo "[ERROR FLOW] sign-off reads build/$(DESIGN_NAME)"; exit 1; }
-	rm -rf $(BUILD) $(ECO1_BUILD) $(BUILD_1V2) $(BUILD_125) $(ECO2_BUILD) $(BUILD_3V0) $(BUILD_W1K) $(SIGNOFF_1V2_LOG) \
-	  $(SIGNOFF_125_LOG) $(ECO2_SIGNOFF_LOG) $(SIGNOFF_3V0_LOG) $(SIGNOFF_W1K_LOG) $(STATUS_FILES) build/slots build/signoff_memory.log
+	rm -rf $(BUILD_125) $(BUILD_3V1) $(BUILD_W1K) build/release_3v1.log build/release_w1k.log build/frozen_start.log \
+	  $(SIGNOFF_3V1_LOG) $(SIGNOFF_W1K_LOG) $(STATUS_FILES) build/signoff_memory.log
 	@mkdir -p build
 	@touch build/signoff.running; bash scripts/memory_peak.sh build/signoff.running build/signoff_memory.log & \
 	start=$$(date +%s); failed=""; \
-	$(MAKE) --no-print-directory eco2-source > build/eco2_source.log 2>&1 || { cat build/eco2_source.log; exit 1; }; \
-	{ $(MAKE) --no-print-directory release-3v0 > build/release_3v0.log 2>&1; echo $$? > build/release_3v0.status; \
-	  { $(call slot,w1k-build) $(MAKE) --no-print-directory release-w1k > build/release_w1k.log 2>&1; \
-	    echo $$? > build/release_w1k.status; } & w1k_build=$$!; \
-	  while [ ! -f build/release_125.status ]; do sleep 20; done; \
-	  $(call slot,3.0) $(MAKE_3V0) signoff-checks-3v0 > $(SIGNOFF_3V0_LOG) 2>&1; echo $$? > build/signoff_3v0.status; \
-	  wait $$w1k_build; \
-	  $(call slot,w1k) $(MAKE_W1K) signoff-checks-w1k > $(SIGNOFF_W1K_LOG) 2>&1; echo $$? > build/signoff_w1k.status; } & \
-	  line_3v0=$$!; \
-	{ $(MAKE_1V2) release-1v2 > build/release_1v2.log 2>&1; echo $$? > build/release_1v2.status; \
-	  $(MAKE_125) release-125 > build/release_125.log 2>&1; echo $$? > build/release_125.status; \
-	  { $(MAKE) --no-print-directory views-eco2 > build/release_eco2.log 2>&1; echo $$? > build/release_eco2.status; } & \
-	    eco2_build=$$!; \
-	  $(call slot,2.0) $(MAKE_125) signoff-checks-125 > $(SIGNOFF_125_LOG) 2>&1; echo $$? > build/signoff_125.status; \
-	  wait $$eco2_build; \
-	  $(call slot,2.1) $(MAKE_125) signoff-checks-eco2 > $(ECO2_SIGNOFF_LOG) 2>&1; echo $$? > build/signoff_eco2.status; } & chain=$$!; \
-	$(MAKE) --no-print-directory eco || failed="$$failed release-1.0-build"; \
-	$(call slot,1.0) $(MAKE) --no-print-directory signoff-checks || failed="$$failed release-1.0"; \
-	$(MAKE) --no-print-directory eco1 views-eco1 || failed="$$failed eco1-build"; \
-	while [ ! -f build/release_1v2.status ]; do sleep 20; done; \
-	[ "$$(cat build/release_1v2.status)" = 0 ] || failed="$$failed release-1.2-build"; \
-	tail -n 5 build/release_1v2.log; \
-	$(call slot,1.2) $(MAKE_1V2) signoff-checks-1v2 > $(SIGNOFF_1V2_LOG) 2>&1 & checks_1v2=$$!; \
-	$(call slot,1.1) $(MAKE) --no-print-directory signoff-checks-eco1 || failed="$$failed eco1"; \
-	wait $$checks_1v2 || failed="$$failed release-1.2"; \
-	cat $(SIGNOFF_1V2_LOG); \
-	wait $$chain; \
-	[ "$$(cat build/release_125.status)" = 0 ] || failed="$$failed grade-125-build"; \
-	tail -n 5 build/release_125.log; \
-	[ "$$(cat build/signoff_125.status)" = 0 ] || failed="$$failed grade-125"; \
-	cat $(SIGNOFF_125_LOG); \
-	[ "$$(cat build/release_eco2.status)" = 0 ] || failed="$$failed release-2.1-build"; \
-	tail -n 5 build/release_eco2.log; \
-	[ "$$(cat build/signoff_eco2.status)" = 0 ] || failed="$$failed release-2.1"; \
-	cat $(ECO2_SIGNOFF_LOG); \
-	wait $$line_3v0; \
-	[ "$$(cat build/release_3v0.status)" = 0 ] || failed="$$failed release-3.0-build"; \
-	tail -n 5 build/release_3v0.log; \
-	[ "$$(cat build/signoff_3v0.status)" = 0 ] || failed="$$failed release-3.0"; \
-	cat $(SIGNOFF_3V0_LOG); \
+	$(MAKE) --no-print-directory repair-source w1k-source > build/sources.log 2>&1 || { cat build/sources.log; exit 1; }; \
+	$(MAKE_125) $(BUILD_125)/2_floorplan.odb > build/frozen_start.log 2>&1 || { tail -n 20 build/frozen_start.log; exit 1; }; \
+	{ $(MAKE) --no-print-directory release-w1k > build/release_w1k.log 2>&1; echo $$? > build/release_w1k.status; \
+	  $(MAKE_W1K) signoff-checks-w1k > $(SIGNOFF_W1K_LOG) 2>&1; echo $$? > build/signoff_w1k.status; } & w1k_line=$$!; \
+	$(MAKE) --no-print-directory release-3v1 > build/release_3v1.log 2>&1 || failed="$$failed release-3.1-build"; \
+	tail -n 5 build/release_3v1.log; \
+	$(MAKE_3V1) signoff-checks-3v1 > $(SIGNOFF_3V1_LOG) 2>&1 || failed="$$failed release-3.1"; \
+	cat $(SIGNOFF_3V1_LOG); \
+	wait $$w1k_line; \
 	[ "$$(cat build/release_w1k.status)" = 0 ] || failed="$$failed w1k-build"; \
 	tail -n 5 build/release_w1k.log; \
 	[ "$$(cat build/signoff_w1k.status)" = 0 ] || failed="$$failed w1k"; \
 	cat $(SIGNOFF_W1K_LOG); \
 	rm -f build/signoff.running; sleep 11; \
-	cat build/slots/slots.log; tail -n 1 build/signoff_memory.log; \
+	tail -n 1 build/signoff_memory.log; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($$failed )"; exit 1; fi; \
-	echo "make signoff: PASS for release 1.0, ECO 1, release 1.2, the 125 MHz grade, release 2.1, release 3.0 and W1K release 1.0"
+	echo "make signoff: PASS for release 3.1 and W1K release 1.1"
 
 # Sign-off of one database and the project's own checks of it: a shift
 # simulation through every chain, the floorplan and scan targets, the
@@ -985,6 +964,34 @@ signoff-checks-3v0:
 	  check x_check_netlist env X_CHECK_DIR=$(BUILD)/x_check bash tb/run_x_check.sh $(BUILD)/final.v; \
 	  check area_report $(OPENROAD_PY) flow/report_area.py $(BUILD)/final.odb $(BUILD)/1_synth.v $(REPORT_DIR)/area.txt;)
 
+# Release 3.1 runs release 3.0's own checks but the netlist comparison.
+# Its four-state check runs on its final netlist.
+SIGNOFF_OUT_3V1 := build/signoff/$(DESIGN_NAME)-3v1
+SIGNOFF_3V1_LOG := build/signoff_3v1.log
+
+signoff-checks-3v1:
+	@test "$(BUILD)" = $(BUILD_3V1) || { echo "[ERROR FLOW] run as make FLOW_RELEASE=3v1 signoff-checks-3v1"; exit 1; }
+	$(call signoff_checks,$(DESIGN_NAME)_3v1,$(BUILD),$(SIGNOFF_OUT_3V1),$(LOGS)/signoff,$(SDC_SHIFT),3v1,\
+	  check scan_enable bash scripts/report_scan_enable.sh $(BUILD)/final.odb $(SDC_SHIFT); \
+	  check spares $(OPENROAD_PY) scripts/report_spares.py $(BUILD)/final.odb; \
+	  check power_split $(OPENROAD_PY) flow/report_power_split.py $(BUILD)/final.odb $(SIGNOFF_OUT_3V1) \
+	    $(REPORT_DIR)/power_split.txt; \
+	  check path_classes bash scripts/report_path_classes.sh $(BUILD)/final.odb $(SDC_FLOW); \
+	  check x_check_netlist env X_CHECK_DIR=$(BUILD)/x_check bash tb/run_x_check.sh $(BUILD)/final.v; \
+	  check area_report $(OPENROAD_PY) flow/report_area.py $(BUILD)/final.odb $(BUILD)/1_synth.v $(REPORT_DIR)/area.txt; \
+	  check pins_3v0 python3 scripts/compare_lef_pins.py views/moura_pse_3v0.lef $(BUILD)/views/$(DESIGN_NAME).lef;)
+
+# The pin comparison must fail on a copy of release 3.0's view with the
+# clock pin moved by one track.
+pins-selftest:
+	@mkdir -p $(CHECKS)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  block = re.search(r"^  PIN clk$$.*?^  END clk$$", text, re.M | re.S).group(0); \
+	  moved = re.sub(r"RECT +(\S+) (\S+) (\S+) ", lambda m: "RECT  %.2f %s %.2f " \
+	    % (float(m.group(1)) + 0.48, m.group(2), float(m.group(3)) + 0.48), block, count=1); \
+	  open(sys.argv[2], "w").write(text.replace(block, moved))' views/moura_pse_3v0.lef $(CHECKS)/pin_moved.lef
+	@$(call expect_fail,python3 scripts/compare_lef_pins.py views/moura_pse_3v0.lef $(CHECKS)/pin_moved.lef,pin_moved,pin clk differs)
+
 # The derivative runs release 3.0's own checks on its database, with its
 # own scan shift bench and bank model (flow/release_w1k.mk) and its own
 # four-state bench, whose script is called by absolute paths since it runs
@@ -1031,7 +1038,7 @@ ci-flow: $(BUILD)/4_scan.odb
 	@$(MAKE) --no-print-directory ci-early
 
 ci-early: $(BUILD)/4_scan.odb
-	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_THREADS) --early $(BUILD)/4_scan.odb
+	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(NUM_THREADS) --early $(BUILD)/4_scan.odb
 
 flow-check: $(BUILD)/5_place.odb
 	$(call flow_check,$(BUILD)/5_place.odb)
@@ -1120,12 +1127,20 @@ window-registers-selftest:
 
 # Window against its head_ready mutant as a full proof. The selftest holds
 # head_ready at 1, which must fail the same proof at an output.
-.PHONY: proofs proofs-selftest
+.PHONY: proofs proofs-selftest proofs-3v1 proofs-w1k
 proofs:
 	bash formal/head_ready/prove.sh lost PASS
 
 proofs-selftest:
 	bash formal/head_ready/prove.sh stuck FAIL
+
+# The same proof on the windows of release 3.1 and the W1K derivative, which
+# carry the staging-slot repair
+proofs-3v1: repair-source
+	HEAD_READY_SOURCE=$(REPAIR_SOURCE) bash formal/head_ready/prove.sh lost PASS
+
+proofs-w1k: w1k-source
+	HEAD_READY_SOURCE=$(W1K_SOURCE) bash formal/head_ready/prove.sh lost PASS
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -270,11 +270,23 @@ from ``(x >> 14) >> 3`` up to the beat of pixel
 ``min(((x + (LANES - 1) * lane_step) >> 14) + 1, src_width - 1)``. At a
 scale of at most 1:1 that is at most two beats for a group after a crossing
 or a row start and at most one more beat otherwise. Each parity has eight
-staging words of 64 bits, allocated in group order and released when the
-window no longer needs them. For every group the fetch controller pushes a
-group record to the window, which holds the first staging word and the word
-count of each parity, the pixel offset ``x[16:14]`` within the first word,
-and whether a crossing precedes the group.
+staging words of 64 bits, allocated in group order. For every group the
+fetch controller pushes a group record to the window, which holds for each
+parity the first word that the group reads (a staging word, or a row-start
+word for a group that those words serve), the word count and the first
+staging word that the group keeps, together with the pixel offset
+``x[16:14]`` within the first word and whether a crossing precedes the
+group. A group keeps the staging words from its first staged beat on, and
+none where it stages no beat.
+
+When the window loads a group it releases every staging word in front of the
+first word that the group keeps, whichever words serve the group. Once the
+window has loaded the last group allocated, that group's words alone are
+held, at most three, so an allocation of up to three new words never waits
+for room that only a later load could free. A read carries the lap of its staging
+word, and a word counts as filled only once the read of its current
+allocation has landed. A read whose word has been released before or at the
+edge at which it lands fills nothing.
 
 One read of each parity can issue per cycle, both banks of the parity
 together. A beat that the previous group of the same row already holds is

@@ -115,11 +115,12 @@ outline-w1k: $(BUILD)/1_synth.v
 # ----------------------------------------------------------------------------
 # Release 2.0's ports and pins, whose order the derivative keeps, as a DEF
 # of the derivative's top name, since sign-off's frozen check looks for the
-# design's top in its start. Release 2.0's database is an input, not a
-# target, so that this never rebuilds it.
+# design's top in its start. The pins are placed by the floorplan and never
+# move after it, so the grade's floorplan database stands for release 2.0.
+# It is an input, not a target, so that this never rebuilds it.
 FROZEN_START := $(BUILD_W1K)/frozen_start.def
 
-$(FROZEN_START): $(BUILD_125)/final.odb flow/frozen_start.py
+$(FROZEN_START): $(BUILD_125)/2_floorplan.odb flow/frozen_start.py
 	@mkdir -p $(dir $@)
-	$(OPENROAD_PY) flow/frozen_start.py $(BUILD_125)/final.odb $(TECH_LEF) $(SC_LEF) $(DESIGN_NAME) $@.tmp
+	$(OPENROAD_PY) flow/frozen_start.py $(BUILD_125)/2_floorplan.odb $(TECH_LEF) $(SC_LEF) $(DESIGN_NAME) $@.tmp
 	@mv $@.tmp $@

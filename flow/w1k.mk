@@ -7,7 +7,8 @@
 BUILD_W1K   := build/moura_pse_w1k
 W1K_SOURCE  := $(BUILD_W1K)/source
 W1K_DESIGN  := design_w1k.json
-W1K_PATCHES := $(ECO2_PATCHES) w1k/w1k_rtl.patch w1k/w1k_bench.patch
+W1K_PATCHES := $(ECO2_PATCHES) w1k/w1k_rtl.patch w1k/w1k_bench.patch repair/staging_w1k_rtl.patch \
+               repair/staging_w1k_bench.patch
 W1K_STAMPS  := $(BUILD_W1K)/stamps
 
 .PHONY: w1k-source w1k-model

@@ -59,19 +59,18 @@ step eco1_lock release_lock eco1
 step release_1v2_lock release_lock 1v2
 step grade_125_lock release_lock 125
 
-# Release 2.1: its sources are the frozen ones with the patches of eco/, so
-# its bench, coverage and mutants run on the patched copy
-eco2_function_checks() {
-    local out=build/signoff/ci-eco2-function
-    make --no-print-directory eco2-source eco2-model >build/ci-eco2-source.log 2>&1 \
-        || { tail -n 20 build/ci-eco2-source.log; return 1; }
-    signoff run signoff/moura_pse_eco2.toml --only "$SIGNOFF_FUNCTION" --out "$out" >build/ci-eco2-function.log 2>&1
-    verdict "$out/report.json" build/ci-eco2-function.log
+# Release 3.1: its sources are the frozen ones with the patches of eco/ and
+# repair/, so its bench, coverage and mutants run on the patched copy
+repair_function_checks() {
+    local out=build/signoff/ci-3v1-function
+    make --no-print-directory repair-source repair-model >build/ci-3v1-source.log 2>&1 \
+        || { tail -n 20 build/ci-3v1-source.log; return 1; }
+    signoff run signoff/moura_pse_3v1.toml --only "$SIGNOFF_FUNCTION" --out "$out" >build/ci-3v1-function.log 2>&1
+    verdict "$out/report.json" build/ci-3v1-function.log
 }
-step eco2_function eco2_function_checks
+step release_3v1_function repair_function_checks
 
-# Release 3.0's configuration against the lock. Its sources and netlist are
-# release 2.1's, which the step above checks.
+# Release 3.0's configuration against the lock
 step release_3v0_lock release_lock 3v0
 
 # The W1K derivative: its sources are a copy with ECO 2's patches and its
@@ -89,12 +88,22 @@ step w1k_mutants make --no-print-directory w1k-mutants
 step w1k_lanes make --no-print-directory w1k-lanes
 step w1k_x_check make --no-print-directory w1k-x-check
 
+# The pin comparison of release 3.1 against release 3.0's view
+step pins_selftest make --no-print-directory pins-selftest
+
 # Four-state check of the control outputs after reset
 step x_check bash tb/run_x_check.sh
 
 # Flow through global placement and scan stitching, floorplan and scan
-# targets, and the early sign-off of the constraints on that database
-step flow make ci-flow
+# targets, and the early sign-off of the constraints on that database, for
+# the two delivered layouts
+flow_checks() {
+    make --no-print-directory "$2" >build/ci-flow-$1-source.log 2>&1 \
+        || { tail -n 20 build/ci-flow-$1-source.log; return 1; }
+    make --no-print-directory FLOW_RELEASE="$1" ci-flow
+}
+step flow_3v1 flow_checks 3v1 repair-source
+step flow_w1k flow_checks w1k w1k-source
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

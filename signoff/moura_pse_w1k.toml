@@ -58,11 +58,12 @@ reason = "mux-D flops and chain stitching are added after synthesis; scan_out is
 # ============================================================================
 # Ports and pin order of release 2.1
 # ============================================================================
-# Release 2.1 keeps release 2.0's ports and pins, so release 2.0's final
-# database stands for both. The check looks for the design's top in its
-# start, so the start is a DEF of release 2.0's die, standard cells and
-# ports under the derivative's top name, which make writes from that
-# database (flow/frozen_start.py).
+# Release 2.1 keeps release 2.0's ports and pins, which the floorplan
+# places and nothing moves after it, so the grade's floorplan database
+# stands for both. The check looks for the design's top in its start, so
+# the start is a DEF of that database's die, standard cells and ports under
+# the derivative's top name, which make writes from it
+# (flow/frozen_start.py).
 [frozen]
 start  = "build/moura_pse_w1k/frozen_start.def"
 keep   = ["ports", "pin_order"]

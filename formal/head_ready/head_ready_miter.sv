@@ -23,12 +23,24 @@ module head_ready_miter
   input  logic [3:0]   group_slot_odd,
   input  logic [1:0]   group_count_odd,
   input  logic         group_start_odd,
+`ifdef STAGING_REPAIR
+  input  logic [3:0]   group_release_even,
+  input  logic [3:0]   group_release_odd,
+  input  logic [2:0]   group_offset,
+  input  logic         group_crossing,
+  input  logic [3:0]   stage_slot_even,
+`else
   input  logic [2:0]   group_offset,
   input  logic         group_crossing,
   input  logic [2:0]   stage_slot_even,
+`endif
   input  logic         stage_capture_even,
   input  logic [1:0]   stage_word_even,
+`ifdef STAGING_REPAIR
+  input  logic [3:0]   stage_slot_odd,
+`else
   input  logic [2:0]   stage_slot_odd,
+`endif
   input  logic         stage_capture_odd,
   input  logic [1:0]   stage_word_odd
 );
@@ -95,6 +107,10 @@ module head_ready_miter
     .group_slot_odd     (group_slot_odd),
     .group_count_odd    (group_count_odd),
     .group_start_odd    (group_start_odd),
+`ifdef STAGING_REPAIR
+    .group_release_even (group_release_even),
+    .group_release_odd  (group_release_odd),
+`endif
     .group_offset       (group_offset),
     .group_crossing     (group_crossing),
     .stage_slot_even    (stage_slot_even),
@@ -135,6 +151,10 @@ module head_ready_miter
     .group_slot_odd     (group_slot_odd),
     .group_count_odd    (group_count_odd),
     .group_start_odd    (group_start_odd),
+`ifdef STAGING_REPAIR
+    .group_release_even (group_release_even),
+    .group_release_odd  (group_release_odd),
+`endif
     .group_offset       (group_offset),
     .group_crossing     (group_crossing),
     .stage_slot_even    (stage_slot_even),

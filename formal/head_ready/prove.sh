@@ -7,7 +7,16 @@ cd "$(dirname "$0")/../.."
 
 variant="${1:?variant: lost, hold, set or stuck}"
 expect="${2:?expected status: PASS or FAIL}"
-work=build/formal/head_ready
+
+# A source copy with the staging-slot repair has the window's release and
+# lap ports
+source_root="$(cd "${HEAD_READY_SOURCE:-.}" && pwd)"
+window=$source_root/rtl/pse_window.sv
+defines=""
+if grep -q "group_release_even" "$window"; then
+  defines="-D STAGING_REPAIR"
+fi
+work=$PWD/build/formal/head_ready/$(basename "$(dirname "$source_root")")
 mutant=$work/pse_window_mutant.sv
 mkdir -p "$work"
 
@@ -19,8 +28,8 @@ flock 9
 reset_line="      head_ready   <= 1'b0;"
 update_line="      head_ready   <= issue ? ready_issue : ready_hold;"
 for line in "$reset_line" "$update_line"; do
-  if [ "$(grep -cxF "$line" rtl/pse_window.sv)" != 1 ]; then
-    echo "PROOF FAIL head_ready $variant: rtl/pse_window.sv does not hold the line '$line' once"
+  if [ "$(grep -cxF "$line" "$window")" != 1 ]; then
+    echo "PROOF FAIL head_ready $variant: $window does not hold the line '$line' once"
     exit 1
   fi
 done
@@ -34,27 +43,27 @@ case "$variant" in
   lost)
     sed -e "$rename" -e "\\|^$reset_line\$|d" -e "\\|^$update_line\$|d" \
         -e 's/^endmodule$/  always_ff @(posedge clk) begin\n    head_ready <= issue ? ready_issue : ready_hold;\n  end\n\nendmodule/' \
-        rtl/pse_window.sv > "$mutant"
+        "$window" > "$mutant"
     ;;
   hold)
-    sed -e "$rename" -e "\\|^$reset_line\$|d" rtl/pse_window.sv > "$mutant"
+    sed -e "$rename" -e "\\|^$reset_line\$|d" "$window" > "$mutant"
     ;;
   set)
-    sed -e "$rename" -e "s/^$reset_line\$/      head_ready   <= 1'b1;/" rtl/pse_window.sv > "$mutant"
+    sed -e "$rename" -e "s/^$reset_line\$/      head_ready   <= 1'b1;/" "$window" > "$mutant"
     ;;
   stuck)
-    sed -e "$rename" -e "s/^      head_ready   <= .*;\$/      head_ready   <= 1'b1;/" rtl/pse_window.sv > "$mutant"
+    sed -e "$rename" -e "s/^      head_ready   <= .*;\$/      head_ready   <= 1'b1;/" "$window" > "$mutant"
     ;;
   *)
     echo "PROOF FAIL head_ready: unknown variant '$variant'"
     exit 1
     ;;
 esac
-if ! grep -q '^module pse_window_mutant$' "$mutant" || diff -q rtl/pse_window.sv "$mutant" > /dev/null; then
+if ! grep -q '^module pse_window_mutant$' "$mutant" || diff -q "$window" "$mutant" > /dev/null; then
   echo "PROOF FAIL head_ready $variant: the mutated copy was not made"
   exit 1
 fi
-diff rtl/pse_window.sv "$mutant" | grep '^[<>]' | grep -v 'module pse_window' || true
+diff "$window" "$mutant" | grep '^[<>]' | grep -v 'module pse_window' || true
 
 # Proof, and for an expected failure the output check from reset
 run_task() {
@@ -62,7 +71,7 @@ run_task() {
   local expected=$2
   local folder="$work/${variant}_$task"
   local start=$SECONDS
-  sby -f -d "$folder" formal/head_ready/head_ready.sby "$task" > "$folder.log" 2>&1 || true
+  sby -f -d "$folder" "$work/head_ready.sby" "$task" > "$folder.log" 2>&1 || true
   local status
   status=$(awk 'NR == 1 {print $1}' "$folder/status" 2>/dev/null || echo ERROR)
   grep -E "summary: (engine|successful|failed)" "$folder.log" | sed 's/^SBY *[0-9:]* \[[^]]*\] summary: *//' || true
@@ -72,6 +81,11 @@ run_task() {
     exit 1
   fi
 }
+
+# The proof's files from the source copy, and its defines
+sed -e "s|^rtl/|$source_root/rtl/|" -e "s|^build/formal/head_ready/pse_window_mutant.sv|$mutant|" \
+    -e "s|read_slang |read_slang $defines |" -e "s|^formal/|$PWD/formal/|" \
+    formal/head_ready/head_ready.sby > "$work/head_ready.sby"
 
 run_task prove "$expect"
 if [ "$expect" = FAIL ]; then
