@@ -5,7 +5,8 @@ W1K_MUTANTS     := $(BUILD_W1K)/mutants
 W1K_MUTANT_LIST := w1k/mutants.txt
 W1K_SELFTEST    := $(W1K_MUTANTS)/selftest
 w1k_mutant_check = python3 scripts/w1k_mutants.py $(W1K_SOURCE) --design $(W1K_DESIGN) \
-                     --patch w1k/w1k_rtl.patch --sram-dir $(SRAM_DIR)/verilog --jobs $(NUM_THREADS) \
+                     --patch w1k/w1k_rtl.patch --later repair/staging_w1k_rtl.patch \
+                     --sram-dir $(SRAM_DIR)/verilog --jobs $(NUM_THREADS) \
                      --list $(1) --build $(2)
 
 .PHONY: w1k-mutants w1k-mutants-selftest

@@ -118,6 +118,57 @@ def added_lines(patch):
     return added
 
 
+# Line numbers of the added lines after a later patch on the same tree. A
+# line that the later patch removes is no longer one that the first adds.
+def shift_lines(added, patch):
+    if not patch.is_file():
+        raise CheckError(f"patch {patch} does not exist")
+    hunks = {}
+    current = None
+    for line in patch.read_text().splitlines():
+        if line.startswith("+++ "):
+            name = line[4:].split("\t")[0].strip()
+            current = name[2:] if name.startswith("b/") else name
+            hunks.setdefault(current, [])
+        elif line.startswith("--- ") or line.startswith("diff "):
+            continue
+        elif line.startswith("@@ ") and current is not None:
+            old_start = int(line.split()[1].split(",")[0].lstrip("-"))
+            new_start = int(line.split()[2].split(",")[0].lstrip("+"))
+            hunks[current].append([old_start, new_start, []])
+        elif current is not None and hunks[current] and line[:1] in (" ", "-", "+"):
+            hunks[current][-1][2].append(line[:1])
+    shifted = {}
+    for name, lines in added.items():
+        moved = {}
+        for number, text in lines.items():
+            offset = 0
+            kept = True
+            for old_start, new_start, marks in hunks.get(name, []):
+                old_line, new_line = old_start, new_start
+                if number < old_start:
+                    break
+                for mark in marks:
+                    if mark == "+":
+                        new_line += 1
+                        continue
+                    if old_line == number:
+                        kept = mark == " "
+                        offset = new_line - old_line
+                        break
+                    old_line += 1
+                    if mark == " ":
+                        new_line += 1
+                else:
+                    offset = new_line - old_line
+                    continue
+                break
+            if kept:
+                moved[number + offset] = text
+        shifted[name] = moved
+    return shifted
+
+
 # ============================================================================
 # Sites in the patched copy
 # ============================================================================
@@ -302,7 +353,10 @@ def check(arguments):
     for plusargs in runs:
         if plusargs not in listed:
             raise CheckError(f"run '{plusargs}' is not in the bench plusargs of {arguments.design}")
-    locate(mutants, source, added_lines(arguments.patch))
+    added = added_lines(arguments.patch)
+    for later in arguments.later:
+        added = shift_lines(added, later)
+    locate(mutants, source, added)
     print(f"mutants: {len(mutants)} on lines that {arguments.patch} adds, "
           f"runs: {' '.join(run_name(plusargs) for plusargs in runs)}")
 
@@ -405,6 +459,8 @@ def main():
     parser.add_argument("source", type=Path, help="root of the patched copy (rtl/, tb/, tests/cases/)")
     parser.add_argument("--list", type=Path, default=Path("w1k/mutants.txt"))
     parser.add_argument("--patch", type=Path, default=Path("w1k/w1k_rtl.patch"))
+    parser.add_argument("--later", type=Path, action="append", default=[],
+                        help="a patch applied after --patch, whose hunks move the added lines")
     parser.add_argument("--design", type=Path, default=Path("design_w1k.json"))
     parser.add_argument("--build", type=Path, default=Path("build/moura_pse_w1k/mutants"))
     parser.add_argument("--sram-dir", type=Path,
