@@ -721,7 +721,7 @@ views-125:
 release-views: $(VIEWS)/$(DESIGN_NAME).shift.sdc
 views-eco2: eco2
 	$(MAKE_125) eco2-views
-views: views-1v0 views-eco1 views-1v2 views-125 views-eco2 views-3v0 views-w1k
+views: views-1v0 views-eco1 views-1v2 views-125 views-eco2 views-3v0 views-3v1 views-w1k
 
 # Each damaged copy of the views must fail the read-back check with the
 # expected message, and the intact copy must pass. The test reads the views

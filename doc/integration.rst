@@ -991,3 +991,87 @@ committed under ``views/`` with the prefix ``moura_pse_w1k``, and its
 sign-off configuration compares them with its build. The read-back check and
 its selftest (``make FLOW_RELEASE=w1k views-selftest``, 20 damaged copies,
 each refused) pass on the derivative's views.
+
+16. Release 3.1 and W1K release 1.1 (the staging-slot repair)
+=============================================================
+
+Release 3.1 is release 3.0's die, ports, pins, clocks, modes, scan chains and
+port budgets with the staging-slot repair of the window (block
+specification, section 3.4), and W1K release 1.1 the same repair in the W1K
+derivative of section 15. Neither changes a port, a register field or a rule
+of the interface specification. The abstract view of each is byte for byte
+its predecessor's (``views/moura_pse_3v1.lef`` equals
+``views/moura_pse_3v0.lef``, and the derivative's LEF equals W1K release
+1.0's), so each drops into its predecessor's slot; the timing views change,
+and the chip's timing must be run again with them. Their figures come from
+runs F2 and K5 and their sign-offs with ``--record`` (run record of the
+staging-slot repair). Releases 1.0 to 3.0 and W1K release 1.0 keep both
+faults: with output rows that restart on one row pair, each left of the row
+before, their output can stop, and some sequences of row starts give wrong
+pixels. A chip that holds one of them should take release 3.1 or W1K
+release 1.1.
+
+16.1 Port timing and hold
+-------------------------
+
+The external delays of releases 3.0 and 1.2 hold unchanged. The blocks meet
+them with the slack of the following table, from
+``scripts/report_path_classes.sh`` on the final databases of F2 (8.0 ns) and
+K5 (8.51 ns); worst path from the inputs and to the outputs of each
+interface, slow corner for setup and fast corner for hold.
+
+=============================== ========================= =========================
+Interface                       Release 3.1 (F2)          W1K release 1.1 (K5)
+                                setup in/out, hold in/out setup in/out, hold in/out
+=============================== ========================= =========================
+Source (``src_*``)              +1.908/+3.153,            +2.488/+3.199,
+                                +0.170/+0.187 ns          +0.124/+0.320 ns
+Output (``out_*``)              +0.309/+3.499,            +0.197/+3.914,
+                                +0.288/+0.165 ns          +0.234/+0.182 ns
+Mesh (``mesh_*``)               +1.389/+2.431,            +1.951/+2.892,
+                                +0.136/+0.191 ns          +0.138/+0.197 ns
+Ring (``ring_*``), ``ring_clk`` +6.808/+28.783,           +7.581/+29.026,
+                                +0.234/+0.235 ns          +0.186/+0.182 ns
+Scan (``scan_*``), functional   +3.118/+3.525,            +3.205/+3.786,
+                                +0.192/+0.176 ns          +0.123/+0.134 ns
+=============================== ========================= =========================
+
+``out_ready`` into an output entry's clock gate is again the thinnest port
+path of both.
+
+16.2 Clock insertion delay
+--------------------------
+
+The chip's tree must balance its interface flops to the figures of the
+following table, from the clock report on the extracted layouts of F2 and
+K5.
+
+============ ========== ================================ ================================
+Clock        Corner     Release 3.1, least/mean/most,    W1K release 1.1, least/mean/most,
+                        skew                             skew
+============ ========== ================================ ================================
+``clk``      slow       1.582/1.870/2.195, 0.446 ns      1.739/2.106/2.505, 0.583 ns
+``clk``      typical    0.983/1.162/1.359, 0.273 ns      1.098/1.322/1.568, 0.355 ns
+``clk``      fast       0.621/0.730/0.843, 0.158 ns      0.705/0.837/0.977, 0.197 ns
+``ring_clk`` slow       0.896/1.005/1.095, 0.105 ns      0.890/1.087/1.183, 0.199 ns
+``ring_clk`` typical    0.549/0.623/0.675, 0.068 ns      0.544/0.672/0.732, 0.131 ns
+``ring_clk`` fast       0.341/0.391/0.424, 0.047 ns      0.337/0.419/0.456, 0.084 ns
+============ ========== ================================ ================================
+
+16.3 Power, IR drop and views
+-----------------------------
+
+On the workload at the typical corner, release 3.1 draws 28.75 mW with
+``clk`` at 8.0 ns, of which 5.69 mW is the clock network and 3.50 mW the
+macros (release 3.0: 28.50, 5.74 and 3.50 mW), and W1K release 1.1 draws
+29.70 mW at 8.51 ns on 1024-pixel strips, of which 5.56 mW is the clock
+network and 4.88 mW the macros (W1K release 1.0: 30.09, 5.59 and 4.88 mW).
+The static drop of the block's own grid is 0.066% (0.79 mV) for release
+3.1 and 0.211% (2.53 mV) for W1K release 1.1, with every TopMetal1 pin
+shape held at the ideal supply; the share of section 6 is unchanged.
+
+The views are written into ``build/moura_pse_3v1/views`` (named
+``moura_pse``) and ``build/moura_pse_w1k/views`` (named ``moura_pse_w1k``),
+the same sets as sections 14.6 and 15.7. Release 3.1's LEF and Liberty files
+are committed under ``views/`` with the prefix ``moura_pse_3v1``, and the
+derivative's keep the prefix ``moura_pse_w1k``.

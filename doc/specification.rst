@@ -888,6 +888,14 @@ holds such a row's first group, after which the flag must be clear. The
 bench states each case's flag and fails on a case folder written before the
 rule of section 2.2. Release 2.1's bench runs ``clk`` at 8.0 ns.
 
+From release 3.1 and W1K release 1.1, ``+test=areas_edges`` also runs the
+staging cases of section 3.4, each after a core reset: ``rotated`` (a 2:1
+downscale with a slight rotation, most rows on the strip's last source
+row), ``thinstrips`` (32 strips of two source rows back to back, random
+mesh dy) and ``drift`` (one row pair over many row starts at a horizontal
+scale of 2:1, each row half a pixel left of the one before). The lanes run
+at ``LANES`` 8 adds ``drift`` at that width.
+
 Every run checks that ``src_ready``, ``mesh_ready`` and ``out_valid`` are low
 during a core reset and for two edges after it, and the reset runs use the
 minimum lengths. A separate four-state simulation checks that no control

@@ -131,6 +131,19 @@ S14   72f83cf    6       1.0, ECO 1,  +0.094   0.000     +0.047  0         0    
                          signed off   +0.240   0.000     +0.051  0         0
                                       +0.196   0.000     +0.051  0         0                              2,945.28 x 653.94
                                       +0.117   0.000     +0.044  0         0         35,952   606,718   3,443.52 x 763.56
+F2    bec71a7    6       3.1, repair; +0.166   0.000     -       0         -         35,837   604,963   2,945.28 x 653.94
+                         placement
+                         and global   +0.118   0.000     +0.057
+                         route;
+                         GDS, signed  +0.159   0.000     +0.048  0         0
+                         off
+K5    bec71a7    6       W1K 1.1,     +0.125   0.000     -       0         -         36,314   611,201   3,443.52 x 763.56
+                         repair;
+                         placement
+                         and global   -0.160   -0.550    +0.049
+                         route;
+                         GDS, signed  +0.365   0.000     +0.053  0         0
+                         off
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -216,6 +229,16 @@ S14 is ``make signoff`` of the seven releases from a clean checkout of
 commit 72f83cf (signoff_s14.rst), whose lines give 1.0, ECO 1, 1.2, the
 grade, 2.1, 3.0 and the W1K derivative in that order; the last line's cells
 and area are the derivative's synthesis.
+F2 and K5 are release 3.1's build at 6 threads and W1K release 1.1's at 8,
+side by side, on the working tree that commit bec71a7 holds, with the
+settings of releases 3.0 and W1K 1.0 unchanged (staging_repair.rst). Their
+lines give setup after placement repair with ideal clocks, setup and hold
+after the routed repair at global route, and the final stage's figures on
+the extracted layout. K5's final stage reports +0.365 ns where its
+sign-off gives +0.197 ns on an ``out_ready`` path into an output entry's
+clock gate; the difference was not traced. Their sign-offs with
+``--record`` wrote the first record of release 3.1's configuration and
+renewed the derivative's.
 S7 was ``make signoff`` of both releases from a clean checkout. Release 1.0
 passed with S6's figures, and ECO 1 failed because its sub-make rebuilt
 release 1.0's final database without the ECO stage's sizing

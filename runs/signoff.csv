@@ -137,6 +137,41 @@ moura_pse-3v0,synth_cells,35682
 moura_pse-3v0,throughput_margin,1.03392
 moura_pse-3v0,timed_endpoints,41714
 moura_pse-3v0,wire_length_um,2.24573e+06
+moura_pse-3v1,bench_magnify_excess_stalls,0
+moura_pse-3v1,bench_multistrip_cycles,5839
+moura_pse-3v1,bench_multistrip_first_strip_wait,1036
+moura_pse-3v1,bench_multistrip_groups,4672
+moura_pse-3v1,bench_multistrip_groups_per_cycle,0.8001
+moura_pse-3v1,bench_multistrip_other_excess_stalls,0
+moura_pse-3v1,bench_multistrip_strip_start_stalls,1030
+moura_pse-3v1,bench_multistrip_strips,4
+moura_pse-3v1,bench_stripes_cycles,2518
+moura_pse-3v1,bench_stripes_first_strip_wait,1036
+moura_pse-3v1,bench_stripes_groups,2448
+moura_pse-3v1,bench_stripes_groups_per_cycle,0.9722
+moura_pse-3v1,bench_stripes_other_excess_stalls,0
+moura_pse-3v1,bench_stripes_strip_start_stalls,0
+moura_pse-3v1,bench_stripes_strips,2
+moura_pse-3v1,bench_workload_crossings,47
+moura_pse-3v1,bench_workload_cycles,4127
+moura_pse-3v1,bench_workload_excess_stalls,0
+moura_pse-3v1,bench_workload_groups,4032
+moura_pse-3v1,cell_area_um2,792358
+moura_pse-3v1,core_area_um2,1.92604e+06
+moura_pse-3v1,die_area_um2,2.00648e+06
+moura_pse-3v1,excepted_endpoints,21038
+moura_pse-3v1,exceptions,12
+moura_pse-3v1,groups_per_cycle,0.976981
+moura_pse-3v1,groups_per_us,122.123
+moura_pse-3v1,hold_slack_ns,0.049774
+moura_pse-3v1,max_delays_ns,58
+moura_pse-3v1,period_ns,8
+moura_pse-3v1,power_mw,28.7495
+moura_pse-3v1,setup_slack_ns,0.159379
+moura_pse-3v1,synth_cells,35910
+moura_pse-3v1,throughput_margin,1.03392
+moura_pse-3v1,timed_endpoints,42035
+moura_pse-3v1,wire_length_um,2.2612e+06
 moura_pse-eco1,bench_magnify_excess_stalls,0
 moura_pse-eco1,bench_multistrip_cycles,4805
 moura_pse-eco1,bench_multistrip_first_strip_wait,1036
@@ -233,19 +268,19 @@ moura_pse_w1k,bench_workload_cycles,5437
 moura_pse_w1k,bench_workload_excess_stalls,0
 moura_pse_w1k,bench_workload_groups,5376
 moura_pse_w1k,bench_workload_src_width,1024
-moura_pse_w1k,cell_area_um2,796679
+moura_pse_w1k,cell_area_um2,799049
 moura_pse_w1k,core_area_um2,2.62933e+06
 moura_pse_w1k,die_area_um2,2.72328e+06
-moura_pse_w1k,excepted_endpoints,21078
+moura_pse_w1k,excepted_endpoints,21256
 moura_pse_w1k,exceptions,12
 moura_pse_w1k,groups_per_cycle,0.988781
 moura_pse_w1k,groups_per_us,116.19
-moura_pse_w1k,hold_slack_ns,0.044433
+moura_pse_w1k,hold_slack_ns,0.061342
 moura_pse_w1k,max_delays_ns,58.51
 moura_pse_w1k,period_ns,8.51
-moura_pse_w1k,power_mw,30.0929
-moura_pse_w1k,setup_slack_ns,0.116605
-moura_pse_w1k,synth_cells,36025
+moura_pse_w1k,power_mw,29.702
+moura_pse_w1k,setup_slack_ns,0.197184
+moura_pse_w1k,synth_cells,36387
 moura_pse_w1k,throughput_margin,1.01637
-moura_pse_w1k,timed_endpoints,42151
-moura_pse_w1k,wire_length_um,2.42519e+06
+moura_pse_w1k,timed_endpoints,42472
+moura_pse_w1k,wire_length_um,2.31085e+06

@@ -69,6 +69,7 @@ repair_function_checks() {
     verdict "$out/report.json" build/ci-3v1-function.log
 }
 step release_3v1_function repair_function_checks
+step release_3v1_lanes make --no-print-directory repair-lanes
 
 # Release 3.0's configuration against the lock
 step release_3v0_lock release_lock 3v0

@@ -10,7 +10,11 @@ synthesis, four two-port 512x32 line-buffer banks and one single-port 256x32
 mesh store, in a die of 3,312.96 x 756.00 um, and in a die of
 2,965.44 x 676.62 um as release 3.0. Its W1K derivative, the level
 `moura_pse_w1k`, takes source strips up to 1024 pixels on four two-port
-1024x32 banks at 117.5 MHz in a die of 3,463.68 x 786.24 um.
+1024x32 banks at 117.5 MHz in a die of 3,463.68 x 786.24 um. The layouts
+delivered to the chip are release 3.1, release 3.0's die with the
+staging-slot repair, and W1K release 1.1, the derivative with the same
+repair; every earlier release keeps the two faults that the repair removes
+(section "Staging-slot repair").
 
 ![Routed layout, run S6](runs/moura_pse_final.png)
 
@@ -344,14 +348,88 @@ margin (1.016 against 1.0), since the first strip's fill of 16 rows of 128
 beats (2,060 cycles) is a larger share of the workload's 5,437 cycles; and
 the die (1.3% under the goal), which the outline rule sets.
 
+## Staging-slot repair: release 3.1 and W1K release 1.1
+
+Release 3.1 and W1K release 1.1 are the layouts delivered to the chip. Each
+repairs two faults in the window's staging words that every earlier release
+carries, releases 1.0 to 3.0 and W1K release 1.0 alike, which are not
+rebuilt. Where output rows restart on one row pair, each left of the row
+before, groups served by the row-start words held every staging word and the
+output stopped for good. And a staging word released at the edge at which
+its read landed stayed marked filled, so the word's next allocation could
+be loaded with the old beat, giving wrong pixels (specification, section
+3.4, gives the repaired accounting). The repair is `repair/staging_rtl.patch`
+on release 2.1's sources and `repair/staging_w1k_rtl.patch` on the
+derivative's, with the three cases of the fault report in
+`repair/staging_bench.patch` and `repair/staging_w1k_bench.patch` (the
+`areas_edges` run, and the lanes run at `LANES` 8); `make
+repair-cases-selftest` shows each case failing without the RTL repair.
+Release 3.1 is release 3.0's flow, settings and outline on the repaired
+sources (`FLOW_RELEASE=3v1`, `signoff/moura_pse_3v1.toml` with the locked
+limits of release 3.0), and W1K release 1.1 the derivative's on its
+repaired copy. Each took one run, F2 and K5, with no setting changed, and
+each one's abstract view equals its predecessor's byte for byte, so both
+drop into the slots of release 3.0 and W1K release 1.0. The fault, the
+repair, the cases and the runs are in `runs/staging_repair.rst`, and the
+integration notes give what the chip sees (section 16).
+
+![Release 3.1, run F2: the upper clock tree (one colour) and the nets of the 40 worst setup paths (another)](runs/moura_pse_3v1.png)
+
+![W1K release 1.1, run K5: the upper clock tree (one colour) and the nets of the 40 worst setup paths (another)](runs/moura_pse_w1k_1v1.png)
+
+![Release 3.1, run F2: routing congestion of the global route](runs/congestion_3v1.png)
+
+![W1K release 1.1, run K5: routing congestion of the global route](runs/congestion_w1k_1v1.png)
+
+The following table gives the targets against the releases that each
+replaces. Sign-off figures are those of `signoff run signoff/moura_pse_3v1.toml
+--record` on F2's build and `signoff run signoff/moura_pse_w1k.toml --record`
+on K5's (both SIGNOFF PASS, 31 checks), the rest from the project's own
+scripts on the same databases.
+
+| Target | Requirement | Release 3.0 (F1) | Release 3.1 (F2) | W1K 1.0 (K4) | W1K 1.1 (K5) |
+|---|---|---|---|---|---|
+| Clock | | 8.0 ns | 8.0 ns | 8.51 ns | 8.51 ns |
+| Die area | at most 2,020,000 / 2,760,000 um2 | 2,006,476 um2 | 2,006,476 um2 | 2,723,284 um2 | 2,723,284 um2 |
+| Functional setup, slow | not below zero | +0.182 ns | +0.159 ns | +0.117 ns | +0.197 ns |
+| Hold, func and shift, fast | not below zero | +0.048 ns | +0.050 ns | +0.044 ns | +0.061 ns |
+| Shift setup at 20 MHz | not below zero | +25.582 ns | +25.709 ns | +25.217 ns | +25.087 ns |
+| Window-advance loop, slow | reported | +0.356 ns | +0.398 ns | +0.284 ns | +0.551 ns |
+| Workload power | at most 32.0 mW | 28.50 mW | 28.75 mW | 30.09 mW | 29.70 mW |
+| Clock network power | at most 10.0 mW | 5.74 mW | 5.69 mW | 5.59 mW | 5.56 mW |
+| Static IR drop | 3% per rail | 0.059% | 0.066% | 0.166% | 0.211% |
+| `clk` skew at the registers, slow | reported | 0.453 ns | 0.446 ns | 0.561 ns | 0.583 ns |
+| Routed wire | reported | 2,246 mm | 2,261 mm | 2,425 mm | 2,311 mm |
+| Excess stalls on the workload | none | 0 | 0 | 0 | 0 |
+| Groups per microsecond | reported | 122.1 | 122.1 | 116.2 | 116.2 |
+| Staging cases (drift, rotated, thinstrips) | bit-exact, no stop | fail | pass | fail | pass |
+| Abstract view (LEF) | the predecessor's | - | equal to 3.0's | - | equal to 1.0's |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean |
+
+Release 3.1's worst setup path (+0.159 ns) runs from the even bank's
+read-valid register through the landing bypass into lane 0's window
+register, and the thinnest port path is `out_ready` into an output entry's
+clock gate, +0.309 ns; W1K release 1.1's worst path is that `out_ready`
+path, +0.197 ns. K5 reached global route at -0.160 ns on it, through three
+weak gates, and the routed ECO stage sized them; no step was done by hand.
+The project's four-state check fails on W1K release 1.1's netlist, and
+passes on its RTL and on release 3.1's netlist: a register of the mesh
+walker that the RTL loads in its setup state stays unknown in the gate
+simulation, since its next-state gates read two registers without reset
+that the same state loads, and the unknown reaches the first group's row.
+Sign-off's equivalence checks and two-state gate simulation pass on K5
+(`runs/staging_repair.rst`, section 6). The check is left failing, and
+the RTL, the netlist and the check are unchanged.
+
 ## Hand-off views
 
 `make views` writes the views of release 1.0 from the final database into
 `build/moura_pse/views`, those of release 1.1 from the ECO's database into
 `build/moura_pse_eco1/views`, those of releases 1.2, 2.0, 2.1 and 3.0 into
 `build/moura_pse_1v2/views`, `build/moura_pse_125/views`,
-`build/moura_pse_eco2/views` and `build/moura_pse_3v0/views`, and those of the
-W1K derivative into `build/moura_pse_w1k/views`. It reads each set back, failing on a missing
+`build/moura_pse_eco2/views`, `build/moura_pse_3v0/views` and
+`build/moura_pse_3v1/views`, and those of the W1K derivative into
+`build/moura_pse_w1k/views`. It reads each set back, failing on a missing
 port, a pin off its edge or layer, a supply pin off the TopMetal1 straps, any
 shape on TopMetal2, a layout stream cut short, a corner mix-up, a shift model
 without its scan arcs or a constraint name that matches nothing.
@@ -366,20 +444,22 @@ twenty failed as expected on F1's views), and as
 `make FLOW_RELEASE=w1k views-selftest` on twenty of the W1K derivative's
 (all twenty failed as expected on K4's views). The integrator receives
 the GDS, the LEF abstract, Liberty at the slow, typical and fast corners (for
-releases 1.1 to 3.0, of both the `func` and `shift` modes), the final
+releases 1.1 to 3.1, of both the `func` and `shift` modes), the final
 netlist with and without supply pins, SPEF at the three corners and the
 `func` and `shift` constraints. The LEF and the Liberty files are also
 committed under `views/`, release 1.0's from run S6's build, release 1.1's
 with the prefix `moura_pse_1v1`, release 1.2's with the prefix
 `moura_pse_1v2` from R2's build, release 2.0's with `moura_pse_125` from
 G2's, release 2.1's with `moura_pse_2v1` from E2's (its LEF equals
-release 2.0's), release 3.0's with `moura_pse_3v0` from F1's and the W1K
-derivative's with `moura_pse_w1k` from K4's, and
-sign-off compares them with every build.
+release 2.0's), release 3.0's with `moura_pse_3v0` from F1's, release
+3.1's with `moura_pse_3v1` from F2's (its LEF equals release 3.0's) and the
+W1K derivative's with `moura_pse_w1k` from K5's, W1K release 1.1 (its LEF
+equals K4's), and sign-off compares them with every build.
 The integration notes (`doc/integration.rst`) give the pins, the supply
 straps, the port budgets, the clocks and resets, the scan chains, what
-releases 1.2, 2.0, 2.1 and 3.0 change (sections 11 to 14) and what is
-not covered.
+releases 1.2, 2.0, 2.1 and 3.0 change (sections 11 to 14), the W1K
+derivative (section 15), release 3.1 and W1K release 1.1 (section 16) and
+what is not covered.
 
 ## Status
 
@@ -423,6 +503,12 @@ locked limits of release 3.0, and its own scripts pass on its database;
 database whose tree is not the tree builder's, and
 `make FLOW_RELEASE=3v0 floorplan-row-selftest` the floorplan script
 refusing an outline 6.84 um short of the bank row.
+Release 3.1 and W1K release 1.1 repair the window's staging-slot accounting;
+the three cases of the fault report fail without the repair
+(`make repair-cases-selftest`) and pass with it, both are signed off with
+their own scripts at the locked limits of release 3.0 and of the
+derivative, and the proof of the `head_ready` survivor passes on both
+repaired windows (`make proofs-3v1`, `make proofs-w1k`).
 
 Open, and stated where it matters:
 
@@ -436,10 +522,8 @@ Open, and stated where it matters:
   table, scaled by area and placed wire, while F1's global route ran, and
   not before the trial started. The congestion map is the global route run
   again in the picture's session, not the flow stage's own route.
-- The sign-off slots and the memory log of `make signoff`
-  (`scripts/signoff_slot.sh`, `scripts/memory_peak.sh`) have no selftest;
-  the slot script was tried by hand once, three jobs on two slots, the
-  third waiting 15 s.
+- The memory log of `make signoff` (`scripts/memory_peak.sh`) has no
+  selftest.
 - On F1 the project's own scripts for the record were run with the commands
   of `make FLOW_RELEASE=3v0 signoff-checks-3v0` less its sign-off run,
   since the record's sign-off ran beside them; the whole target ran in S13
@@ -525,8 +609,9 @@ Open, and stated where it matters:
   run through its random sink stalls, and a different random sequence can
   turn its mismatches into a hang, which still counts as caught.
 - The strip-start wait delays the first output of a strip that begins
-  without a lead of the writer by up to 16 row times (1036 cycles for a
-  512-pixel strip).
+  without a lead of the writer by up to 16 row times and the pipeline after
+  the writer takes the strip's first beat (1036 cycles for a 512-pixel
+  strip).
 - The W1K derivative's bank read stays below the trial gate of +0.15 ns
   with ideal clocks: it reads +0.128 ns after placement in every trial,
   since its slack is the 1024x32 macro's access and the capture flop's
@@ -554,13 +639,6 @@ Open, and stated where it matters:
   bench's fill check and the own mutant catch that fault.
 - The derivative's RTL equivalence rests on random simulation for 71 of
   22,548 compare points (lane sums), as release 2.1's does.
-- `make signoff` took 307 minutes in S14 against the 230 planned: each
-  sign-off ran 69 to 83 minutes on that machine, the DRC check's extra
-  rules setting the length, and ECO 1's sign-off waited 4,505 s for a slot,
-  since `scripts/signoff_slot.sh` gives a freed slot to whichever waiting
-  sign-off polls first, not to the longest waiting. A queue in arrival
-  order was not written. The run must be started within a session's first
-  hour.
 
 ## Release 1.0
 
@@ -714,40 +792,49 @@ a peak of 38,286 MiB of memory in use (`runs/signoff_s14.rst`).
 
 The test command is `make ci`. It runs the model tests, the sign-off
 function checks (lock, design, bench, coverage, mutants) of the base engine,
-of release 2.1 and of the W1K derivative, the derivative's own mutants, its
-`LANES` 7 and 8 runs and four-state check, the base engine's four-state
-check, and the flow through global placement and scan stitching with the
-floorplan, scan and constraint checks and the early sign-off. `make place`
-builds the placed database in `build/moura_pse`, `make final` the routed one
-and the GDS, `make eco1` ECO 1 on release 1.0's final database,
-`make release-1v2` release 1.2 with its views and picture in
-`build/moura_pse_1v2` (the flow's targets build it with `FLOW_RELEASE=1v2`),
-`make release-125` the 125 MHz grade in `build/moura_pse_125`
-(`FLOW_RELEASE=125`), `make eco2` release 2.1 from the grade's final database
-(`make eco2-source` alone writes its patched sources and cases,
-`make eco2-model` runs the copy's model tests), `make release-3v0` release
-3.0 with its views and pictures in `build/moura_pse_3v0` (`FLOW_RELEASE=3v0`),
-`make release-w1k` the W1K derivative with its views and pictures in
-`build/moura_pse_w1k` (`FLOW_RELEASE=w1k`; `make w1k-source` alone writes
-its patched sources and cases, `make w1k-model` runs the copy's model tests,
-`make w1k-mutants` the mutants of its changed lines, `make w1k-lanes` its
-RTL against the model at `LANES` 7 and 8 and `make w1k-x-check` its
-four-state check), `make views` the hand-off views of all seven, and
-`make signoff` rebuilds everything, the ECOs included, and runs the whole
-sign-off of release 1.0, ECO 1, release 1.2, the grade, release 2.1, release
-3.0 and the W1K derivative, each with the project's own scripts. Release 1.2 and then the grade are built beside
-release 1.0 at 6 threads, and release 3.0 beside both from the start at 6
-threads; the grade is signed off once it exists, beside ECO 2, which is then
-built and signed off, release 1.2 beside ECO 1, and release 3.0 once its
-build and the grade's database exist; the derivative is built once release
-3.0's build is done and signed off after release 3.0. Each sign-off takes one
-of three slots (`scripts/signoff_slot.sh`), and so does the derivative's
-build, so that no more than three run at once; the
-waits are logged in `build/slots/slots.log` and the peak memory in
-`build/signoff_memory.log`.
+of release 3.1 and of the W1K derivative, the locked limits of the other
+configurations, the `LANES` 7 and 8 runs of release 3.1 and of the
+derivative, the derivative's own mutants and four-state check, the pin
+comparison's selftest, the base engine's
+four-state check, and for release 3.1 and the W1K derivative the flow
+through global placement and scan stitching with the floorplan, scan and
+constraint checks and the early sign-off. `make place` builds the placed
+database in `build/moura_pse`, `make final` the routed one and the GDS,
+`make eco1` ECO 1 on release 1.0's final database, `make release-1v2`
+release 1.2 with its views and picture in `build/moura_pse_1v2` (the flow's
+targets build it with `FLOW_RELEASE=1v2`), `make release-125` the 125 MHz
+grade in `build/moura_pse_125` (`FLOW_RELEASE=125`), `make eco2` release 2.1
+from the grade's final database (`make eco2-source` alone writes its
+patched sources and cases, `make eco2-model` runs the copy's model tests),
+`make release-3v0` release 3.0 with its views and pictures in
+`build/moura_pse_3v0` (`FLOW_RELEASE=3v0`), `make release-3v1` release 3.1
+in `build/moura_pse_3v1` (`FLOW_RELEASE=3v1`; `make repair-source` alone
+writes its patched sources and cases, `make repair-model` runs the copy's
+model tests and `make repair-lanes` its RTL against the model at `LANES` 7
+and 8), `make release-w1k` the W1K derivative with its views and pictures
+in `build/moura_pse_w1k` (`FLOW_RELEASE=w1k`; `make w1k-source` alone
+writes its patched sources and cases, `make w1k-model` runs the copy's
+model tests, `make w1k-mutants` the mutants of its changed lines,
+`make w1k-lanes` its RTL against the model at `LANES` 7 and 8 and
+`make w1k-x-check` its four-state check), and `make views` the hand-off
+views of releases 1.0 to 3.1 and the derivative.
+`make repair-cases-selftest` builds both repaired copies without the RTL
+repair and requires each staging case to fail.
+
+`make signoff` builds the two delivered layouts, release 3.1 at 6 threads
+and W1K release 1.1 at 8 beside it, from synthesis on, after the grade's
+floorplan database, their frozen start, and signs each off with the
+project's own scripts; the peak memory in use is logged in
+`build/signoff_memory.log`. The sign-off of releases 1.0 to 3.0 and W1K
+release 1.0, with ECO 1's and ECO 2's scripts on their start databases, is
+`make signoff` at commit 65a4a46 (run S14); their flow and ECO targets and
+their `signoff-checks-*` targets stay in the tree, outside `make signoff`
+and CI.
 `scripts/report_path_classes.sh DATABASE FUNC_SDC` times a final database by
 path class and port interface. `make proofs` runs the formal proof of section 7.4 of the
-specification, and `make area-report`, `make pin-report` and
+specification on release 1.0's window, `make proofs-3v1` and
+`make proofs-w1k` on the repaired windows of release 3.1 and the
+derivative, and `make area-report`, `make pin-report` and
 `make clock-levels` (the clock tree's insertion and spread by level) read
 the final database.
 
@@ -772,5 +859,6 @@ IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform files in
 | `views/` | Committed LEF and Liberty views |
 | `eco/` | Release 2.1's RTL and bench patches, and its fault patch |
 | `w1k/` | The W1K derivative's RTL and bench patches and its mutant list |
-| `signoff/` | Sign-off configurations of releases 1.0, 1.1 (ECO 1), 1.2, 2.0 (the 125 MHz grade), 2.1 (ECO 2), 3.0 and the W1K derivative, and locked limits |
+| `repair/` | The staging-slot repair's RTL and bench patches, for release 3.1 and the W1K derivative |
+| `signoff/` | Sign-off configurations of releases 1.0, 1.1 (ECO 1), 1.2, 2.0 (the 125 MHz grade), 2.1 (ECO 2), 3.0, 3.1 and the W1K derivative, and locked limits |
 | `runs/` | Run table, run records, layout picture, report excerpts |
