@@ -286,7 +286,11 @@ held, at most three, so an allocation of up to three new words never waits
 for room that only a later load could free. A read carries the lap of its staging
 word, and a word counts as filled only once the read of its current
 allocation has landed. A read whose word has been released before or at the
-edge at which it lands fills nothing.
+edge at which it lands fills nothing. These rules hold from release 3.1 and
+W1K release 1.1. In the earlier releases a group served by the row-start
+words releases no staging word, so a run of such groups can hold all eight
+and stop the output, and a read that lands at the edge of its word's release
+leaves the word marked filled.
 
 One read of each parity can issue per cycle, both banks of the parity
 together. A beat that the previous group of the same row already holds is
@@ -823,7 +827,8 @@ The spans are pin centres from the die's lower left corner. The power grid,
 tie cells, spare cells and scan chains follow section 6.4 and releases 1.2 to
 2.1, derived again for the outline: three rows of spare clusters at
 217.98 um, 22 columns at 133.9 um (175.7 um allowed for a reach of 150 um).
-The clock tree is built again for the outline.
+The clock tree is built again for the outline. Release 3.1 is built in the
+same outline with the same floorplan, and its pins are release 3.0's.
 
 7. Verification
 ===============

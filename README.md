@@ -512,6 +512,27 @@ repaired windows (`make proofs-3v1`, `make proofs-w1k`).
 
 Open, and stated where it matters:
 
+- The project's four-state check fails on W1K release 1.1's netlist (K5's
+  final and synthesized netlists) from gate-level pessimism at the mesh
+  walker's row fraction register, as `runs/staging_repair.rst`, section 6,
+  traces; it passes on the derivative's RTL and on release 3.1's netlist.
+  The check stays in the derivative's own checks and fails there.
+- `make signoff` in its present form, release 3.1 and W1K release 1.1
+  from a clean checkout, was not run end to end. Its parts were: the two
+  release targets (F2 and K5), the sign-off with `--record` of each, and
+  the commands of both `signoff-checks-*` targets less their sign-off run.
+  That F2 and K5 rebuild byte for byte at their thread counts rests on
+  earlier runs of the same flow (S14), not on a rebuild of these two.
+- F2 and K5 are one run each, with release 3.0's and W1K release 1.0's
+  settings; no setting was varied. K5's final stage reports +0.365 ns of
+  setup where sign-off gives +0.197 ns on an `out_ready` path into a clock
+  gate; the difference was not traced.
+- `make repair-cases-selftest` (about seven minutes) and `make proofs-3v1`
+  and `make proofs-w1k` (about 30 minutes each) are not part of CI. CI
+  (`.ci/run`) runs two flows to global placement since this release and
+  took 57 minutes on commit bec71a7 beside two sign-offs, against the aim
+  of 20 minutes.
+
 - Release 3.0's worst setup path is `out_ready` into an output entry's
   clock gate enable, a `nor2_1` of 0.92 ns driving 77 fF, at +0.182 ns
   against release 2.1's +0.240 ns; the source inputs keep +0.583 ns of
@@ -772,10 +793,11 @@ release of this size, passed on the same layout in K4's sign-off with
 `--record`. It meets 8.51 ns with +0.117 ns of setup and +0.044 ns of hold,
 draws 30.09 mW on the workload on 1024-pixel strips (clock 5.59 mW, macros
 4.88 mW), and takes 2,723,284 um2 of die against the goal of
-2,760,000 um2. Its views are those of `build/moura_pse_w1k/views`, with the
-committed LEF and Liberty files under `views/` named `moura_pse_w1k*`; the
-read-back check passed on them and `make FLOW_RELEASE=w1k views-selftest`
-refused all twenty damaged copies. The integration notes give what differs
+2,760,000 um2. Its views were those of `build/moura_pse_w1k/views` at that
+commit, whose files under `views/` named `moura_pse_w1k*` now hold W1K
+release 1.1's (the LEF is the same); the read-back check passed on them
+and `make FLOW_RELEASE=w1k views-selftest` refused all twenty damaged
+copies. The integration notes give what differs
 for the integrator (section 15). CI (`.ci/run` on a clean clone with an
 empty HOME) passed its 13 steps on commit 010f954 in 15.3 minutes and on
 commit 72f83cf in 20.3 minutes, and again on 72f83cf in 34 minutes on a
@@ -787,6 +809,35 @@ minutes: all seven SIGNOFF PASS (31 checks for release 1.0, 32 for each of
 the others), every own script passing, final databases byte for byte S6's,
 C1's, R2's, G2's, E2's, F1's and K4's, at most three sign-offs at once and
 a peak of 38,286 MiB of memory in use (`runs/signoff_s14.rst`).
+
+## Release 3.1
+
+Release 3.1 is release 3.0's die and pins with the staging-slot repair:
+commit c529868 with the layout of run F2. `signoff run
+signoff/moura_pse_3v1.toml --release` on F2's build at that commit ended
+SIGNOFF PASS, 32 checks passed, none of the lock's pending rows needed
+(`runs/release_3_1.rst`); the kit's extra DRC rules, left out of a release
+of this size, passed on the same layout in F2's sign-off with `--record`.
+It meets 8.0 ns with +0.159 ns of setup and +0.050 ns of hold, draws
+28.75 mW on the workload (clock 5.69 mW), and takes 2,006,476 um2 of die
+against the goal of 2,020,000 um2. Its views are those of
+`build/moura_pse_3v1/views`, with the committed LEF and Liberty files under
+`views/` named `moura_pse_3v1*`; its LEF equals release 3.0's.
+
+## W1K release 1.1
+
+W1K release 1.1 is the W1K derivative with the staging-slot repair: commit
+c529868 with the layout of run K5. `signoff run signoff/moura_pse_w1k.toml
+--release` on K5's build at that commit ended SIGNOFF PASS, 32 checks
+passed, none of the lock's pending rows needed (`runs/release_w1k_1_1.rst`);
+the kit's extra DRC rules passed on the same layout in K5's sign-off with
+`--record`. It meets 8.51 ns with +0.197 ns of setup and +0.061 ns of hold,
+draws 29.70 mW on the workload on 1024-pixel strips (clock 5.56 mW), and
+takes 2,723,284 um2 of die against the goal of 2,760,000 um2. Its views are
+those of `build/moura_pse_w1k/views`, with the committed LEF and Liberty
+files under `views/` named `moura_pse_w1k*`; its LEF equals W1K release
+1.0's. The project's four-state check fails on its netlist, as the status
+section states.
 
 ## Use
 
