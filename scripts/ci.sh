@@ -24,6 +24,33 @@ step() {
     fi
 }
 
+# A step that runs beside the others, its output held until it is collected
+declare -A background_pids background_starts
+background() {
+    local name="$1"
+    shift
+    echo "=== ci step: $name (beside the steps below)"
+    background_starts[$name]=$SECONDS
+    "$@" >"build/ci-$name.out" 2>&1 &
+    background_pids[$name]=$!
+}
+
+collect() {
+    local name="$1"
+    local status=0
+    wait "${background_pids[$name]}" || status=$?
+    echo "=== ci step: $name (collected)"
+    cat "build/ci-$name.out"
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "=== ci step $name: pass ($((SECONDS - background_starts[$name])) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== ci step $name: FAIL ($((SECONDS - background_starts[$name])) s)"
+    fi
+}
+
 verdict() {
     local report="$1"
     local log="$2"
@@ -47,6 +74,19 @@ release_lock() {
 
 mkdir -p build
 SIGNOFF_FUNCTION="${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}"
+
+# Source copies of release 3.1 and the W1K derivative, made once before
+# the steps that read them
+step sources make --no-print-directory repair-source w1k-source
+
+# Flow through global placement and scan stitching, floorplan and scan
+# targets, and the early sign-off of the constraints on that database, for
+# the two delivered layouts, beside the function steps
+flow_checks() {
+    make --no-print-directory FLOW_RELEASE="$1" ci-flow
+}
+background flow_3v1 flow_checks 3v1
+background flow_w1k flow_checks w1k
 
 # Reference model
 step model python3 -m pytest -q tests/test_model.py
@@ -95,16 +135,9 @@ step pins_selftest make --no-print-directory pins-selftest
 # Four-state check of the control outputs after reset
 step x_check bash tb/run_x_check.sh
 
-# Flow through global placement and scan stitching, floorplan and scan
-# targets, and the early sign-off of the constraints on that database, for
-# the two delivered layouts
-flow_checks() {
-    make --no-print-directory "$2" >build/ci-flow-$1-source.log 2>&1 \
-        || { tail -n 20 build/ci-flow-$1-source.log; return 1; }
-    make --no-print-directory FLOW_RELEASE="$1" ci-flow
-}
-step flow_3v1 flow_checks 3v1 repair-source
-step flow_w1k flow_checks w1k w1k-source
+# The flows of the delivered layouts, started above
+collect flow_3v1
+collect flow_w1k
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
