@@ -207,6 +207,13 @@ and fails there; no change was made to the RTL, the netlist or the check.
 ===========
 
 - F2 and K5 are one run each; no setting was varied.
+- ``make signoff``, which now builds and signs off release 3.1 and W1K
+  release 1.1 alone, was not run from a clean checkout, so no rebuild of F2
+  and K5 byte for byte was made.
+- K5's final stage reports +0.365 ns of setup where sign-off gives
+  +0.197 ns on the ``out_ready`` path; the difference was not traced.
 - ``make repair-cases-selftest`` takes about seven minutes and is not part
-  of CI; the cases themselves run in CI in every bench run of release 3.1
-  and the derivative.
+  of CI; the cases themselves run in CI in the bench of release 3.1 and of
+  the derivative, and ``lanes8_drift`` in both lanes runs.
+- The release runs (release records of release 3.1 and W1K release 1.1)
+  passed 32 checks each on F2's and K5's builds at commit c529868.

@@ -442,7 +442,9 @@ without its scan arcs or a constraint name that matches nothing.
 `make FLOW_RELEASE=3v0 views-selftest` on twenty of release 3.0's (all
 twenty failed as expected on F1's views), and as
 `make FLOW_RELEASE=w1k views-selftest` on twenty of the W1K derivative's
-(all twenty failed as expected on K4's views). The integrator receives
+(all twenty failed as expected on K4's views, and again on K5's), and as
+`make FLOW_RELEASE=3v1 views-selftest` on twenty of release 3.1's (all
+twenty failed as expected on F2's views). The integrator receives
 the GDS, the LEF abstract, Liberty at the slow, typical and fast corners (for
 releases 1.1 to 3.1, of both the `func` and `shift` modes), the final
 netlist with and without supply pins, SPEF at the three corners and the
@@ -527,11 +529,12 @@ Open, and stated where it matters:
   settings; no setting was varied. K5's final stage reports +0.365 ns of
   setup where sign-off gives +0.197 ns on an `out_ready` path into a clock
   gate; the difference was not traced.
-- `make repair-cases-selftest` (about seven minutes) and `make proofs-3v1`
-  and `make proofs-w1k` (about 30 minutes each) are not part of CI. CI
-  (`.ci/run`) runs two flows to global placement since this release and
-  took 57 minutes on commit bec71a7 beside two sign-offs, against the aim
-  of 20 minutes.
+- `make repair-cases-selftest` (about seven minutes), `make proofs-3v1`
+  and `make proofs-w1k` (about 30 minutes each) and the views selftests are
+  not part of CI. CI (`.ci/run`) runs the flows of release 3.1 and the
+  derivative to global placement beside its function steps, and took 25
+  minutes on commit a0a28f4 from a clean clone with an empty HOME, against
+  the aim of 20 minutes.
 
 - Release 3.0's worst setup path is `out_ready` into an output entry's
   clock gate enable, a `nor2_1` of 0.92 ns driving 77 fF, at +0.182 ns
