@@ -1196,7 +1196,13 @@ Plusargs                     Derivative's cases added
 
 ``make w1k-lanes`` builds the bench at ``LANES`` 7 and 8 and runs the RTL
 against the model on their cases. ``make w1k-x-check`` runs the four-state
-check of the derivative's RTL. ``make w1k-mutants`` runs the mutants of
+check of the derivative's RTL, and its sign-off checks run it on the final
+netlist. In the derivative the mesh walker's row fraction ``fy`` takes the
+core reset, although the setup state loads it, because the synthesized
+next-state logic of its bit 0 reads the bit's own value in that state and
+stays unknown in a four-state simulation. ``make FLOW_RELEASE=w1k
+mesh-reset-selftest`` shows the check failing on a netlist synthesized
+without that reset. ``make w1k-mutants`` runs the mutants of
 ``w1k/mutants.txt``, nineteen on lines that the derivative's RTL patch adds
 (widths, clamps, the saturation, the right-edge compare, the writer-lead
 count, addresses and the record field), against the workload and

@@ -418,8 +418,12 @@ walker that the RTL loads in its setup state stays unknown in the gate
 simulation, since its next-state gates read two registers without reset
 that the same state loads, and the unknown reaches the first group's row.
 Sign-off's equivalence checks and two-state gate simulation pass on K5
-(`runs/staging_repair.rst`, section 6). The check is left failing, and
-the RTL, the netlist and the check are unchanged.
+(`runs/staging_repair.rst`, section 6). W1K release 1.1 is therefore not
+signed off, and the miss stands in `signoff/pending`. The derivative's
+patch `repair/mesh_w1k_rtl.patch` resets that register, and the check
+passes on the netlist synthesized with it; `make FLOW_RELEASE=w1k
+mesh-reset-selftest` shows the check failing on the netlist synthesized
+without it. The patch is not yet laid out.
 
 ## Hand-off views
 
@@ -505,12 +509,14 @@ locked limits of release 3.0, and its own scripts pass on its database;
 database whose tree is not the tree builder's, and
 `make FLOW_RELEASE=3v0 floorplan-row-selftest` the floorplan script
 refusing an outline 6.84 um short of the bank row.
-Release 3.1 and W1K release 1.1 repair the window's staging-slot accounting;
-the three cases of the fault report fail without the repair
-(`make repair-cases-selftest`) and pass with it, both are signed off with
-their own scripts at the locked limits of release 3.0 and of the
-derivative, and the proof of the `head_ready` survivor passes on both
-repaired windows (`make proofs-3v1`, `make proofs-w1k`).
+Release 3.1 and W1K release 1.1 repair the window's staging-slot
+accounting; the three cases of the fault report fail without the repair
+(`make repair-cases-selftest`) and pass with it. Release 3.1 is signed off
+with its own scripts at the locked limits of release 3.0. W1K release 1.1
+passes sign-off at the derivative's locked limits but not its own
+four-state check on the netlist, so it is not signed off. The proof of the
+`head_ready` survivor passes on both repaired windows (`make proofs-3v1`,
+`make proofs-w1k`).
 
 Open, and stated where it matters:
 
@@ -518,7 +524,8 @@ Open, and stated where it matters:
   final and synthesized netlists) from gate-level pessimism at the mesh
   walker's row fraction register, as `runs/staging_repair.rst`, section 6,
   traces; it passes on the derivative's RTL and on release 3.1's netlist.
-  The check stays in the derivative's own checks and fails there.
+  The miss stands in `signoff/pending` under `x_check_netlist` until the
+  derivative with `repair/mesh_w1k_rtl.patch` is laid out and signed off.
 - `make signoff` in its present form, release 3.1 and W1K release 1.1
   from a clean checkout, was not run end to end. Its parts were: the two
   release targets (F2 and K5), the sign-off with `--record` of each, and
