@@ -131,9 +131,27 @@ for number, (cell, fanout, wire_limit) in enumerate(levels, start=1):
     if len(sinks) <= root_fanout:
         break
     groups = -(-len(sinks) // fanout)
+
+    # With every group full, a group at the edge of a region can take sinks
+    # from both sides of a bank or channel. Such a group, over the level's
+    # wire limit, is split in two in place, which adds one driver.
+    clusters = []
+    for group in split(sinks, groups, fanout):
+        pending_groups = [group]
+        while pending_groups:
+            group = pending_groups.pop(0)
+            x = sum(point[0][0] for point in group) // len(group)
+            y = sum(point[0][1] for point in group) // len(group)
+            if len(group) > 1 and half_perimeter([(x, y)] + [point[0] for point in group]) > wire_limit:
+                pending_groups = split(group, 2, fanout) + pending_groups
+            else:
+                clusters.append(group)
+    if len(clusters) > groups:
+        note(f"level {number}: {len(clusters) - groups} groups over {wire_limit:.0f} um split in two")
+
     drivers = []
     wires = []
-    for index, group in enumerate(split(sinks, groups, fanout)):
+    for index, group in enumerate(clusters):
         x = sum(point[0][0] for point in group) // len(group)
         y = sum(point[0][1] for point in group) // len(group)
         inst = odb.dbInst.create(block, cell, f"scan_enable_tree_{number}_{index}")
