@@ -807,7 +807,7 @@ pin-report:
 # Sign-off
 # ----------------------------------------------------------------------------
 # make signoff builds the two delivered layouts, release 3.1 and W1K release
-# 1.1, from synthesis on and signs each off with the project's own checks.
+# 1.2, from synthesis on and signs each off with the project's own checks.
 # The grade's floorplan, whose ports and pin order both keep, is built first
 # as their frozen start. Every check runs, and the target fails after the
 # last one if any of them failed. The per-release targets below also sign
@@ -826,6 +826,13 @@ SIGNOFF_125_LOG  := build/signoff_125.log
 # had three). The peak memory in use is logged in build/signoff_memory.log.
 STATUS_FILES := build/release_w1k.status build/signoff_w1k.status
 
+# A release named in SIGNOFF_RECORD (3v1, w1k) is signed off with --record,
+# which writes its figures to runs/signoff.csv in place of comparing them.
+# A new layout needs this once, since the record check compares with the
+# figures of the layout before it.
+SIGNOFF_RECORD ?=
+record_flag     = $(if $(filter $(1),$(SIGNOFF_RECORD)),SIGNOFF_FLAGS=--record)
+
 signoff:
 	@test "$(BUILD)" = build/$(DESIGN_NAME) || { echo "[ERROR FLOW] sign-off reads build/$(DESIGN_NAME)"; exit 1; }
 	rm -rf $(BUILD_125) $(BUILD_3V1) $(BUILD_W1K) build/release_3v1.log build/release_w1k.log build/frozen_start.log \
@@ -836,10 +843,11 @@ signoff:
 	$(MAKE) --no-print-directory repair-source w1k-source > build/sources.log 2>&1 || { cat build/sources.log; exit 1; }; \
 	$(MAKE_125) $(BUILD_125)/2_floorplan.odb > build/frozen_start.log 2>&1 || { tail -n 20 build/frozen_start.log; exit 1; }; \
 	{ $(MAKE) --no-print-directory release-w1k > build/release_w1k.log 2>&1; echo $$? > build/release_w1k.status; \
-	  $(MAKE_W1K) signoff-checks-w1k > $(SIGNOFF_W1K_LOG) 2>&1; echo $$? > build/signoff_w1k.status; } & w1k_line=$$!; \
+	  $(MAKE_W1K) signoff-checks-w1k $(call record_flag,w1k) > $(SIGNOFF_W1K_LOG) 2>&1; \
+	  echo $$? > build/signoff_w1k.status; } & w1k_line=$$!; \
 	$(MAKE) --no-print-directory release-3v1 > build/release_3v1.log 2>&1 || failed="$$failed release-3.1-build"; \
 	tail -n 5 build/release_3v1.log; \
-	$(MAKE_3V1) signoff-checks-3v1 > $(SIGNOFF_3V1_LOG) 2>&1 || failed="$$failed release-3.1"; \
+	$(MAKE_3V1) signoff-checks-3v1 $(call record_flag,3v1) > $(SIGNOFF_3V1_LOG) 2>&1 || failed="$$failed release-3.1"; \
 	cat $(SIGNOFF_3V1_LOG); \
 	wait $$w1k_line; \
 	[ "$$(cat build/release_w1k.status)" = 0 ] || failed="$$failed w1k-build"; \
@@ -850,7 +858,7 @@ signoff:
 	tail -n 1 build/signoff_memory.log; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($$failed )"; exit 1; fi; \
-	echo "make signoff: PASS for release 3.1 and W1K release 1.1"
+	echo "make signoff: PASS for release 3.1 and W1K release 1.2"
 
 # Sign-off of one database and the project's own checks of it: a shift
 # simulation through every chain, the floorplan and scan targets, the
@@ -858,7 +866,10 @@ signoff:
 # run as check NAME COMMAND, and a check that is meant to fail as
 # check_fails NAME MESSAGE COMMAND.
 # $(1) configuration, $(2) build folder, $(3) sign-off output, $(4) log
-# folder, $(5) shift constraints, $(6) release, $(7) checks of its own
+# folder, $(5) shift constraints, $(6) release, $(7) checks of its own.
+# SIGNOFF_FLAGS=--record on the command line also writes sign-off's record.
+SIGNOFF_FLAGS ?=
+
 define signoff_checks
 	@grep -q '^odb *= *"$(2)/final.odb"' signoff/$(1).toml \
 	  || { echo "[ERROR FLOW] signoff/$(1).toml does not sign off $(2)"; exit 1; }
@@ -870,7 +881,8 @@ define signoff_checks
 	  if "$$@" > $(4)/$$name.log 2>&1; then failed="$$failed $$name"; echo "$$name: passed, but must fail"; \
 	  elif ! grep -q "$$message" $(4)/$$name.log; then failed="$$failed $$name"; echo "$$name: failed without '$$message'"; \
 	  else echo "$$name: fails as expected ($$(tail -n 1 $(4)/$$name.log | cut -c1-120))"; fi; }; \
-	signoff run signoff/$(1).toml -j $(NUM_THREADS) --out $(3) > $(4)/signoff.log 2>&1 || failed="$$failed signoff"; \
+	signoff run signoff/$(1).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(3) > $(4)/signoff.log 2>&1 \
+	  || failed="$$failed signoff"; \
 	tail -n 3 $(4)/signoff.log; \
 	check scan_shift bash scripts/scan_shift_sim.sh $(2)/final.odb $(BUILD)/reports/scan_chains.txt; \
 	check flow_check $(call flow_check,$(2)/final.odb); \
