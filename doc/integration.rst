@@ -1075,3 +1075,68 @@ The views are written into ``build/moura_pse_3v1/views`` (named
 the same sets as sections 14.6 and 15.7. Release 3.1's LEF and Liberty files
 are committed under ``views/`` with the prefix ``moura_pse_3v1``, and the
 derivative's keep the prefix ``moura_pse_w1k``.
+
+17. W1K release 1.2 (the row fraction reset)
+============================================
+
+W1K release 1.2 is W1K release 1.1 with a core reset on the mesh walker's
+row fraction, so that a four-state gate-level simulation of the block, such
+as the chip's own, leaves no control output unknown after reset. It changes
+no port, register field or rule of the interface specification, and no
+behaviour seen at the ports. Its LEF equals W1K release 1.1's and 1.0's
+byte for byte; its timing views change. A chip that holds W1K release 1.1
+should take W1K release 1.2. Its figures come from run K6 and its sign-off
+in run S15 (run record of the row fraction reset).
+
+17.1 Port timing and hold
+-------------------------
+
+The external delays of release 1.2 hold unchanged. The block meets them
+with the slack of the following table, from
+``scripts/report_path_classes.sh`` on K6's final database (8.51 ns); worst
+path from the inputs and to the outputs of each interface, slow corner for
+setup and fast corner for hold.
+
+=============================== ============== ============== ============== ==============
+Interface                       Setup, inputs  Setup, outputs Hold, inputs   Hold, outputs
+=============================== ============== ============== ============== ==============
+Source (``src_*``)              +2.823 ns      +3.695 ns      +0.134 ns      +0.187 ns
+Output (``out_*``)              +0.467 ns      +3.804 ns      +0.174 ns      +0.218 ns
+Mesh (``mesh_*``)               +1.953 ns      +2.885 ns      +0.118 ns      +0.194 ns
+Ring (``ring_*``), ``ring_clk`` +7.511 ns      +28.756 ns     +0.162 ns      +0.243 ns
+Scan (``scan_*``), functional   +3.128 ns      +3.642 ns      +0.048 ns      +0.163 ns
+=============================== ============== ============== ============== ==============
+
+``out_ready`` into an output entry's clock gate is again the thinnest port
+path. The hold of +0.048 ns on the scan inputs is a scan input into a
+window register's scan data pin.
+
+17.2 Clock insertion delay
+--------------------------
+
+The chip's tree must balance its interface flops to the figures of the
+following table, from the clock report on K6's extracted layout.
+
+============ ========== ================================
+Clock        Corner     Least/mean/most, skew
+============ ========== ================================
+``clk``      slow       1.678/2.114/2.448, 0.593 ns
+``clk``      typical    1.063/1.327/1.537, 0.362 ns
+``clk``      fast       0.689/0.842/0.967, 0.205 ns
+``ring_clk`` slow       0.927/1.061/1.158, 0.133 ns
+``ring_clk`` typical    0.567/0.656/0.717, 0.091 ns
+``ring_clk`` fast       0.350/0.412/0.449, 0.062 ns
+============ ========== ================================
+
+17.3 Power, IR drop and views
+-----------------------------
+
+On the workload at the typical corner, W1K release 1.2 draws 30.24 mW at
+8.51 ns on 1024-pixel strips, of which 5.74 mW is the clock network and
+4.88 mW the macros (W1K release 1.1: 29.70, 5.56 and 4.88 mW). The static
+drop of the block's own grid is 0.184% (2.21 mV), with every TopMetal1 pin
+shape held at the ideal supply; the share of section 6 is unchanged.
+
+The views are written into ``build/moura_pse_w1k/views`` (named
+``moura_pse_w1k``), the same set as section 15.7, and the LEF and Liberty
+files are committed under ``views/`` with the prefix ``moura_pse_w1k``.

@@ -363,8 +363,8 @@ synchronizer's resolution window of an edge, and a transfer can take place at
 the next edge. The window runs from the recovery time of the synchronizer's
 first flop (``sg13g2_sdfrbpq_1``) before the clock's arrival at that flop to
 its removal time after it, at most 0.40 and 0.03 ns at the slow corner for
-slews up to 0.5 ns, and the clock arrives at any register at most 2.51 ns
-after its edge at the pin in run K5 (W1K release 1.1) and 2.20 ns in run F2
+slews up to 0.5 ns, and the clock arrives at any register at most 2.45 ns
+after its edge at the pin in run K6 (W1K release 1.2) and 2.20 ns in run F2
 (release 3.1), at the slow corner. A release at least 3 ns from a
 rising edge of ``clk`` is outside that window. In releases 1.0 and 1.1, whose
 clock arrives up to 3.17 ns after the edge in run S6, the bound is 4 ns.

@@ -144,6 +144,15 @@ K5    bec71a7    6       W1K 1.1,     +0.125   0.000     -       0         -    
                          route;
                          GDS, signed  +0.365   0.000     +0.053  0         0
                          off
+K6    3070079    6       W1K 1.2,     +0.128   0.000     -       0         -         36,248   610,937   3,443.52 x 763.56
+                         fy reset;
+                         placement
+                         and global   +0.164   0.000     +0.059
+                         route;
+                         GDS          +0.164   0.000     +0.050  0         0
+S15   746b039    6       3.1 and W1K  +0.159   0.000     +0.050  0         0         35,837   604,963   2,945.28 x 653.94
+                         1.2 signed   +0.164   0.000     +0.053  0         0         36,248   610,937   3,443.52 x 763.56
+                         off
 ===== ========== ======= ============ ======== ========= ======= ========= ========= ======== ========= ===================
 
 S1, S2 and S3 are whole ``make signoff`` runs on the RTL of commit 6fd5d2d, S3
@@ -239,6 +248,13 @@ sign-off gives +0.197 ns on an ``out_ready`` path into an output entry's
 clock gate; the difference was not traced. Their sign-offs with
 ``--record`` wrote the first record of release 3.1's configuration and
 renewed the derivative's.
+K6 is W1K release 1.2's build at 8 threads on the working tree that commit
+3070079 holds, with W1K release 1.1's settings (mesh_reset.rst); its first
+attempt stopped in the scan enable tree stage, which commit 3070079 mended.
+S15 is ``make signoff SIGNOFF_RECORD=w1k`` from a clean checkout of commit
+746b039, whose lines give release 3.1 and W1K release 1.2 in that order,
+sign-off's figures; its final databases equal F2's and K6's byte for byte
+(mesh_reset.rst, section 4).
 S7 was ``make signoff`` of both releases from a clean checkout. Release 1.0
 passed with S6's figures, and ECO 1 failed because its sub-make rebuilt
 release 1.0's final database without the ECO stage's sizing

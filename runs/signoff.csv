@@ -268,19 +268,19 @@ moura_pse_w1k,bench_workload_cycles,5437
 moura_pse_w1k,bench_workload_excess_stalls,0
 moura_pse_w1k,bench_workload_groups,5376
 moura_pse_w1k,bench_workload_src_width,1024
-moura_pse_w1k,cell_area_um2,799049
+moura_pse_w1k,cell_area_um2,801805
 moura_pse_w1k,core_area_um2,2.62933e+06
 moura_pse_w1k,die_area_um2,2.72328e+06
-moura_pse_w1k,excepted_endpoints,21256
+moura_pse_w1k,excepted_endpoints,21314
 moura_pse_w1k,exceptions,12
 moura_pse_w1k,groups_per_cycle,0.988781
 moura_pse_w1k,groups_per_us,116.19
-moura_pse_w1k,hold_slack_ns,0.061342
+moura_pse_w1k,hold_slack_ns,0.053064
 moura_pse_w1k,max_delays_ns,58.51
 moura_pse_w1k,period_ns,8.51
-moura_pse_w1k,power_mw,29.702
-moura_pse_w1k,setup_slack_ns,0.197184
-moura_pse_w1k,synth_cells,36387
+moura_pse_w1k,power_mw,30.2431
+moura_pse_w1k,setup_slack_ns,0.163729
+moura_pse_w1k,synth_cells,36321
 moura_pse_w1k,throughput_margin,1.01637
-moura_pse_w1k,timed_endpoints,42472
-moura_pse_w1k,wire_length_um,2.31085e+06
+moura_pse_w1k,timed_endpoints,42554
+moura_pse_w1k,wire_length_um,2.40879e+06

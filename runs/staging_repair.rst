@@ -203,6 +203,13 @@ failure is the simulation's pessimism on unreset registers, not a state
 that the RTL leaves open. The check stays in the derivative's own checks
 and fails there; no change was made to the RTL, the netlist or the check.
 
+The reading of the cause above was wrong in one point. The gates that keep
+``fy[0]`` unknown in the setup state read ``fy[0]`` itself and its
+complement, not the column registers: on a copy with ``column`` and
+``column_last`` reset the check still counted 42,416 faults, and with
+``fy`` reset it passed. W1K release 1.2 resets ``fy`` (run record of the
+row fraction reset).
+
 7. Not done
 ===========
 

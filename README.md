@@ -12,9 +12,10 @@ mesh store, in a die of 3,312.96 x 756.00 um, and in a die of
 `moura_pse_w1k`, takes source strips up to 1024 pixels on four two-port
 1024x32 banks at 117.5 MHz in a die of 3,463.68 x 786.24 um. The layouts
 delivered to the chip are release 3.1, release 3.0's die with the
-staging-slot repair, and W1K release 1.1, the derivative with the same
-repair; every earlier release keeps the two faults that the repair removes
-(section "Staging-slot repair").
+staging-slot repair, and W1K release 1.2, the derivative with the same
+repair and a reset on the mesh walker's row fraction; every earlier release
+keeps the two faults that the repair removes (section "Staging-slot
+repair").
 
 ![Routed layout, run S6](runs/moura_pse_final.png)
 
@@ -350,9 +351,8 @@ the die (1.3% under the goal), which the outline rule sets.
 
 ## Staging-slot repair: release 3.1 and W1K release 1.1
 
-Release 3.1 and W1K release 1.1 are the layouts delivered to the chip. Each
-repairs two faults in the window's staging words that every earlier release
-carries, releases 1.0 to 3.0 and W1K release 1.0 alike, which are not
+Release 3.1 and W1K release 1.1 repair two faults in the window's staging
+words that every earlier release carries, releases 1.0 to 3.0 and W1K release 1.0 alike, which are not
 rebuilt. Where output rows restart on one row pair, each left of the row
 before, groups served by the row-start words held every staging word and the
 output stopped for good. And a staging word released at the edge at which
@@ -412,18 +412,67 @@ register, and the thinnest port path is `out_ready` into an output entry's
 clock gate, +0.309 ns; W1K release 1.1's worst path is that `out_ready`
 path, +0.197 ns. K5 reached global route at -0.160 ns on it, through three
 weak gates, and the routed ECO stage sized them; no step was done by hand.
-The project's four-state check fails on W1K release 1.1's netlist, and
-passes on its RTL and on release 3.1's netlist: a register of the mesh
-walker that the RTL loads in its setup state stays unknown in the gate
-simulation, since its next-state gates read two registers without reset
-that the same state loads, and the unknown reaches the first group's row.
-Sign-off's equivalence checks and two-state gate simulation pass on K5
-(`runs/staging_repair.rst`, section 6). W1K release 1.1 is therefore not
-signed off, and the miss stands in `signoff/pending`. The derivative's
-patch `repair/mesh_w1k_rtl.patch` resets that register, and the check
-passes on the netlist synthesized with it; `make FLOW_RELEASE=w1k
-mesh-reset-selftest` shows the check failing on the netlist synthesized
-without it. The patch is not yet laid out.
+The project's four-state check fails on W1K release 1.1's netlist, so W1K
+release 1.1 is not signed off; W1K release 1.2 mends it (next section).
+
+## Row fraction reset: W1K release 1.2
+
+W1K release 1.2 is the layout of the derivative delivered to the chip. It
+is W1K release 1.1 with a core reset on the mesh walker's row fraction
+`fy`, which the setup state loads with 0. In W1K release 1.1's netlist the
+next state of `fy[0]` in that state is a gate of the bit's own value and
+its complement, which gives 0 with two states but stays unknown in the
+four-state check, so `src_ready` and `out_valid` became unknown after the
+first record and no output beat came (42,416 faults). Sign-off's
+equivalence checks and two-state gate simulation passed, since the
+function is the same. The reset is `repair/mesh_w1k_rtl.patch`, applied
+after the staging repair; `make FLOW_RELEASE=w1k mesh-reset-selftest`
+synthesizes a copy without it and requires the check to fail. Release 3.1,
+whose netlist passes the check, is not laid out again.
+
+Run K6 built the patched derivative with W1K release 1.1's settings. Its
+scan enable tree stage stopped on a group of eight loads that spanned the
+source channel and the bank row's top edge, 321 um against the level's
+limit of 300 um, so `flow/scan_enable_tree.py` now splits such a group in
+two; where no group is over its limit the tree is built as before. Run S15,
+`make signoff SIGNOFF_RECORD=w1k` from a clean checkout of commit
+746b039, signed off release 3.1 and W1K release 1.2 with every own script
+in 207 minutes; its final databases equal F2's and K6's byte for byte. The
+cause, the fix and the runs are in
+`runs/mesh_reset.rst`.
+
+![W1K release 1.2, run K6: the upper clock tree (one colour) and the nets of the 40 worst setup paths (another)](runs/moura_pse_w1k_1v2.png)
+
+![W1K release 1.2, run K6: routing congestion of the global route](runs/congestion_w1k_1v2.png)
+
+The following table gives the targets against W1K release 1.1. Sign-off
+figures are those of S15's sign-off of the derivative, the rest from the
+project's own scripts in the same run.
+
+| Target | Requirement | W1K 1.1 (K5) | W1K 1.2 (K6) |
+|---|---|---|---|
+| Four-state check on the final netlist | no unknown control output | fail | pass |
+| Die area | at most 2,760,000 um2 | 2,723,284 um2 | 2,723,284 um2 |
+| Functional setup, slow, 8.51 ns | not below zero | +0.197 ns | +0.164 ns |
+| Hold, func and shift, fast | not below zero | +0.061 ns | +0.053 ns |
+| Shift setup at 20 MHz | not below zero | +25.087 ns | +25.357 ns |
+| Window-advance loop, slow | reported | +0.551 ns | +0.391 ns |
+| Workload power | at most 32.0 mW | 29.70 mW | 30.24 mW |
+| Clock network power | at most 10.0 mW | 5.56 mW | 5.74 mW |
+| Static IR drop | 3% per rail | 0.211% | 0.184% |
+| `clk` skew at the registers, slow | reported | 0.583 ns | 0.593 ns |
+| Routed wire | reported | 2,311 mm | 2,409 mm |
+| Excess stalls on the workload | none | 0 | 0 |
+| Groups per microsecond | reported | 116.2 | 116.2 |
+| Abstract view (LEF) | W1K 1.0's | equal | equal |
+| DRC, LVS, antennas | clean | clean | clean |
+
+K6's worst setup path (+0.164 ns) runs from an even staging slot register
+into lane 0's window register, with a
+`buf_1` driving 191 fF; `out_ready` into an output entry's clock gate keeps
++0.467 ns. The workload power is 0.54 mW above K5's, with 4% more routed
+wire and 0.3% more cell area from the placement's different draw; the
+limit of 32.0 mW holds.
 
 ## Hand-off views
 
@@ -511,37 +560,36 @@ database whose tree is not the tree builder's, and
 refusing an outline 6.84 um short of the bank row.
 Release 3.1 and W1K release 1.1 repair the window's staging-slot
 accounting; the three cases of the fault report fail without the repair
-(`make repair-cases-selftest`) and pass with it. Release 3.1 is signed off
-with its own scripts at the locked limits of release 3.0. W1K release 1.1
-passes sign-off at the derivative's locked limits but not its own
-four-state check on the netlist, so it is not signed off. The proof of the
+(`make repair-cases-selftest`) and pass with it, and the proof of the
 `head_ready` survivor passes on both repaired windows (`make proofs-3v1`,
-`make proofs-w1k`).
+`make proofs-w1k`). Release 3.1 is signed off with its own scripts at the
+locked limits of release 3.0. W1K release 1.1 fails its own four-state
+check on the netlist and is not signed off. W1K release 1.2 adds the row
+fraction reset, and is signed off with its own scripts at the derivative's
+locked limits in S15, `make signoff` from a clean checkout.
 
 Open, and stated where it matters:
 
-- The project's four-state check fails on W1K release 1.1's netlist (K5's
-  final and synthesized netlists) from gate-level pessimism at the mesh
-  walker's row fraction register, as `runs/staging_repair.rst`, section 6,
-  traces; it passes on the derivative's RTL and on release 3.1's netlist.
-  The miss stands in `signoff/pending` under `x_check_netlist` until the
-  derivative with `repair/mesh_w1k_rtl.patch` is laid out and signed off.
-- `make signoff` in its present form, release 3.1 and W1K release 1.1
-  from a clean checkout, was not run end to end. Its parts were: the two
-  release targets (F2 and K5), the sign-off with `--record` of each, and
-  the commands of both `signoff-checks-*` targets less their sign-off run.
-  That F2 and K5 rebuild byte for byte at their thread counts rests on
-  earlier runs of the same flow (S14), not on a rebuild of these two.
-- F2 and K5 are one run each, with release 3.0's and W1K release 1.0's
-  settings; no setting was varied. K5's final stage reports +0.365 ns of
-  setup where sign-off gives +0.197 ns on an `out_ready` path into a clock
-  gate; the difference was not traced.
-- `make repair-cases-selftest` (about seven minutes), `make proofs-3v1`
-  and `make proofs-w1k` (about 30 minutes each) and the views selftests are
+- K6 is one run, with W1K release 1.1's settings; no setting was varied.
+  That the scan enable tree's new split leaves a tree without an
+  over-limit group unchanged rests on the code and on S15's rebuild of
+  release 3.1, whose final database equals F2's byte for byte; releases
+  1.2 to 3.0 were not rebuilt with it. `make FLOW_RELEASE=w1k
+  views-selftest` and `make proofs-w1k` were not run again on W1K release
+  1.2; its views passed the flow's own read-back check (20 checks), and
+  the window that the proof covers is unchanged.
+- W1K release 1.1's layout (K5) is built by `make release-w1k` at commit
+  f6882c7, whose `make signoff` also signs it off; that form of `make
+  signoff` was not run end to end. K5's final stage reported +0.365 ns of
+  setup against sign-off's +0.197 ns on an `out_ready` path; the
+  difference was not traced.
+- `make FLOW_RELEASE=w1k mesh-reset-selftest` (about six minutes), `make
+  repair-cases-selftest` (about seven minutes), `make proofs-3v1` and
+  `make proofs-w1k` (about 30 minutes each) and the views selftests are
   not part of CI. CI (`.ci/run`) runs the flows of release 3.1 and the
-  derivative to global placement beside its function steps, and took 25
-  minutes on commit a0a28f4 from a clean clone with an empty HOME, against
-  the aim of 20 minutes.
+  derivative to global placement beside its function steps; on commit
+  746b039, from a clean clone with an empty HOME, its 17 steps passed in
+  34 minutes beside S15, against the aim of 20 minutes.
 
 - Release 3.0's worst setup path is `out_ready` into an output entry's
   clock gate enable, a `nor2_1` of 0.92 ns driving 77 fF, at +0.182 ns
@@ -846,8 +894,19 @@ draws 29.70 mW on the workload on 1024-pixel strips (clock 5.56 mW), and
 takes 2,723,284 um2 of die against the goal of 2,760,000 um2. Its views are
 those of `build/moura_pse_w1k/views`, with the committed LEF and Liberty
 files under `views/` named `moura_pse_w1k*`; its LEF equals W1K release
-1.0's. The project's four-state check fails on its netlist, as the status
-section states.
+1.0's. It is not signed off, since the project's four-state check fails on
+its netlist, and W1K release 1.2 replaces it.
+
+## W1K release 1.2
+
+W1K release 1.2 is the W1K derivative with the staging-slot repair and the
+row fraction reset, with the layout of run K6, which `make signoff`
+rebuilds (run S15). It meets 8.51 ns with +0.164 ns of setup and +0.053 ns
+of hold, draws 30.24 mW on the workload on 1024-pixel strips (clock
+5.74 mW), and takes 2,723,284 um2 of die against the goal of 2,760,000 um2.
+Its views are those of
+`build/moura_pse_w1k/views`, with the committed LEF and Liberty files under
+`views/` named `moura_pse_w1k*`; its LEF equals W1K releases 1.0 and 1.1's.
 
 ## Use
 
@@ -877,16 +936,20 @@ in `build/moura_pse_w1k` (`FLOW_RELEASE=w1k`; `make w1k-source` alone
 writes its patched sources and cases, `make w1k-model` runs the copy's
 model tests, `make w1k-mutants` the mutants of its changed lines,
 `make w1k-lanes` its RTL against the model at `LANES` 7 and 8 and
-`make w1k-x-check` its four-state check), and `make views` the hand-off
+`make w1k-x-check` its four-state check; `make FLOW_RELEASE=w1k
+mesh-reset-selftest` requires that check to fail on a netlist synthesized
+without the row fraction reset), and `make views` the hand-off
 views of releases 1.0 to 3.1 and the derivative.
 `make repair-cases-selftest` builds both repaired copies without the RTL
 repair and requires each staging case to fail.
 
 `make signoff` builds the two delivered layouts, release 3.1 at 6 threads
-and W1K release 1.1 at 8 beside it, from synthesis on, after the grade's
+and W1K release 1.2 at 8 beside it, from synthesis on, after the grade's
 floorplan database, their frozen start, and signs each off with the
 project's own scripts; the peak memory in use is logged in
-`build/signoff_memory.log`. The sign-off of releases 1.0 to 3.0 and W1K
+`build/signoff_memory.log`. `SIGNOFF_RECORD=w1k` (or `3v1`) signs that
+release off with `--record`, which a new layout needs once, since the
+record check compares with the committed figures of the layout before it. The sign-off of releases 1.0 to 3.0 and W1K
 release 1.0, with ECO 1's and ECO 2's scripts on their start databases, is
 `make signoff` at commit 65a4a46 (run S14); their flow and ECO targets and
 their `signoff-checks-*` targets stay in the tree, outside `make signoff`
@@ -920,6 +983,6 @@ IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform files in
 | `views/` | Committed LEF and Liberty views |
 | `eco/` | Release 2.1's RTL and bench patches, and its fault patch |
 | `w1k/` | The W1K derivative's RTL and bench patches and its mutant list |
-| `repair/` | The staging-slot repair's RTL and bench patches, for release 3.1 and the W1K derivative |
+| `repair/` | The staging-slot repair's RTL and bench patches, for release 3.1 and the W1K derivative, and the derivative's row fraction reset |
 | `signoff/` | Sign-off configurations of releases 1.0, 1.1 (ECO 1), 1.2, 2.0 (the 125 MHz grade), 2.1 (ECO 2), 3.0, 3.1 and the W1K derivative, and locked limits |
 | `runs/` | Run table, run records, layout picture, report excerpts |
