@@ -352,24 +352,24 @@ the die (1.3% under the goal), which the outline rule sets.
 ## Staging-slot repair: release 3.1 and W1K release 1.1
 
 Release 3.1 and W1K release 1.1 repair two faults in the window's staging
-words that every earlier release carries, releases 1.0 to 3.0 and W1K release 1.0 alike, which are not
-rebuilt. Where output rows restart on one row pair, each left of the row
-before, groups served by the row-start words held every staging word and the
-output stopped for good. And a staging word released at the edge at which
-its read landed stayed marked filled, so the word's next allocation could
-be loaded with the old beat, giving wrong pixels (specification, section
-3.4, gives the repaired accounting). The repair is `repair/staging_rtl.patch`
-on release 2.1's sources and `repair/staging_w1k_rtl.patch` on the
-derivative's, with the three cases of the fault report in
-`repair/staging_bench.patch` and `repair/staging_w1k_bench.patch` (the
-`areas_edges` run, and the lanes run at `LANES` 8); `make
-repair-cases-selftest` shows each case failing without the RTL repair.
-Release 3.1 is release 3.0's flow, settings and outline on the repaired
-sources (`FLOW_RELEASE=3v1`, `signoff/moura_pse_3v1.toml` with the locked
-limits of release 3.0), and W1K release 1.1 the derivative's on its
-repaired copy. Each took one run, F2 and K5, with no setting changed, and
-each one's abstract view equals its predecessor's byte for byte, so both
-drop into the slots of release 3.0 and W1K release 1.0. The fault, the
+words that every earlier release carries, releases 1.0 to 3.0 and W1K
+release 1.0 alike, which are not rebuilt. Where output rows restart on one
+row pair, each left of the row before, groups served by the row-start words
+held every staging word and the output stopped for good. And a staging word
+released at the edge at which its read landed stayed marked filled, so the
+word's next allocation could be loaded with the old beat, giving wrong
+pixels (specification, section 3.4, gives the repaired accounting). The
+repair is `repair/staging_rtl.patch` on release 2.1's sources and
+`repair/staging_w1k_rtl.patch` on the derivative's, with the three cases of
+the fault report in `repair/staging_bench.patch` and
+`repair/staging_w1k_bench.patch` (the `areas_edges` run, and the lanes run
+at `LANES` 8); `make repair-cases-selftest` shows each case failing without
+the RTL repair. Release 3.1 is release 3.0's flow, settings and outline on
+the repaired sources (`FLOW_RELEASE=3v1`, `signoff/moura_pse_3v1.toml` with
+the locked limits of release 3.0), and W1K release 1.1 the derivative's on
+its repaired copy. Each took one run, F2 and K5, with no setting changed,
+and each one's abstract view equals its predecessor's byte for byte, so
+both drop into the slots of release 3.0 and W1K release 1.0. The fault, the
 repair, the cases and the runs are in `runs/staging_repair.rst`, and the
 integration notes give what the chip sees (section 16).
 
@@ -435,11 +435,10 @@ scan enable tree stage stopped on a group of eight loads that spanned the
 source channel and the bank row's top edge, 321 um against the level's
 limit of 300 um, so `flow/scan_enable_tree.py` now splits such a group in
 two; where no group is over its limit the tree is built as before. Run S15,
-`make signoff SIGNOFF_RECORD=w1k` from a clean checkout of commit
-746b039, signed off release 3.1 and W1K release 1.2 with every own script
-in 207 minutes; its final databases equal F2's and K6's byte for byte. The
-cause, the fix and the runs are in
-`runs/mesh_reset.rst`.
+`make signoff SIGNOFF_RECORD=w1k` from a clean checkout of commit 746b039,
+signed off release 3.1 and W1K release 1.2 with every own script in 207
+minutes; its final databases equal F2's and K6's byte for byte. The cause,
+the fix and the runs are in `runs/mesh_reset.rst`.
 
 ![W1K release 1.2, run K6: the upper clock tree (one colour) and the nets of the 40 worst setup paths (another)](runs/moura_pse_w1k_1v2.png)
 
@@ -468,11 +467,10 @@ project's own scripts in the same run.
 | DRC, LVS, antennas | clean | clean | clean |
 
 K6's worst setup path (+0.164 ns) runs from an even staging slot register
-into lane 0's window register, with a
-`buf_1` driving 191 fF; `out_ready` into an output entry's clock gate keeps
-+0.467 ns. The workload power is 0.54 mW above K5's, with 4% more routed
-wire and 0.3% more cell area from the placement's different draw; the
-limit of 32.0 mW holds.
+into lane 0's window register, with a `buf_1` driving 191 fF; `out_ready`
+into an output entry's clock gate keeps +0.467 ns. The workload power is
+0.54 mW above K5's, with 4% more routed wire and 0.3% more cell area; the
+cause was not traced, and the limit of 32.0 mW holds.
 
 ## Hand-off views
 
@@ -508,13 +506,13 @@ with the prefix `moura_pse_1v1`, release 1.2's with the prefix
 G2's, release 2.1's with `moura_pse_2v1` from E2's (its LEF equals
 release 2.0's), release 3.0's with `moura_pse_3v0` from F1's, release
 3.1's with `moura_pse_3v1` from F2's (its LEF equals release 3.0's) and the
-W1K derivative's with `moura_pse_w1k` from K5's, W1K release 1.1 (its LEF
-equals K4's), and sign-off compares them with every build.
+W1K derivative's with `moura_pse_w1k` from K6's, W1K release 1.2 (its LEF
+equals K4's and K5's), and sign-off compares them with every build.
 The integration notes (`doc/integration.rst`) give the pins, the supply
 straps, the port budgets, the clocks and resets, the scan chains, what
 releases 1.2, 2.0, 2.1 and 3.0 change (sections 11 to 14), the W1K
-derivative (section 15), release 3.1 and W1K release 1.1 (section 16) and
-what is not covered.
+derivative (section 15), release 3.1 and W1K release 1.1 (section 16), W1K
+release 1.2 (section 17) and what is not covered.
 
 ## Status
 
@@ -900,13 +898,17 @@ its netlist, and W1K release 1.2 replaces it.
 ## W1K release 1.2
 
 W1K release 1.2 is the W1K derivative with the staging-slot repair and the
-row fraction reset, with the layout of run K6, which `make signoff`
-rebuilds (run S15). It meets 8.51 ns with +0.164 ns of setup and +0.053 ns
-of hold, draws 30.24 mW on the workload on 1024-pixel strips (clock
-5.74 mW), and takes 2,723,284 um2 of die against the goal of 2,760,000 um2.
-Its views are those of
-`build/moura_pse_w1k/views`, with the committed LEF and Liberty files under
-`views/` named `moura_pse_w1k*`; its LEF equals W1K releases 1.0 and 1.1's.
+row fraction reset: commit fb5674b with the layout of run K6, which `make
+signoff` rebuilds from it (run S15). `signoff run
+signoff/moura_pse_w1k.toml --release` on K6's build, with the record that
+fb5674b holds, ended SIGNOFF PASS, 32 checks passed, nothing pending
+(`runs/release_w1k_1_2.rst`); the kit's extra DRC rules passed on the same
+layout in S15. It meets 8.51 ns with +0.164 ns of setup and +0.053 ns of
+hold, draws 30.24 mW on the workload on 1024-pixel strips (clock 5.74 mW),
+and takes 2,723,284 um2 of die against the goal of 2,760,000 um2. Its views
+are those of `build/moura_pse_w1k/views`, with the committed LEF and
+Liberty files under `views/` named `moura_pse_w1k*`; its LEF equals W1K
+releases 1.0 and 1.1's.
 
 ## Use
 
